@@ -1,0 +1,174 @@
+Addresses are 7 bits. A register is 32 bits wide, unused bits read 0 and
+ignore writes. RW registers read back what was written. A write to a read-only
+address is ignored. Every register takes its reset value while ``rst_n`` is low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x00
+     - ``CHIP_ID``
+     - RO
+     - 0x53540001
+     -
+   * - 0x01
+     - ``STATUS``
+     - RO
+     - 0
+     - 0 running, 1 baselines learned, 2 BIST active, 3 trim write pending,
+       15:8 reports held in the FIFO (0 to 32)
+   * - 0x02
+     - ``IRQ_STATUS``
+     - RW1C
+     - 0
+     - 0 report ready, 1 window abort, 2 report dropped, 3 memories
+       overwritten by BIST, 4 sweep skipped
+   * - 0x03
+     - ``IRQ_ENABLE``
+     - RW
+     - 0
+     - one enable per ``IRQ_STATUS`` bit
+   * - 0x04
+     - ``CONTROL``
+     - RW
+     - 0x1
+     - 0 run, 1 relearn baselines (reads 0), 2 empty the report FIFO
+       (reads 0)
+   * - 0x05
+     - ``THRESH_MIN``
+     - RW
+     - 0x200
+     - 19:0 smallest threshold, counts
+   * - 0x06
+     - ``THRESH_MUL``
+     - RW
+     - 0x40
+     - 7:0 threshold over the noise floor, 4 fraction bits
+   * - 0x07
+     - ``CONTACT_LEVEL``
+     - RW
+     - 0x8000
+     - 23:0 tip amplitude from which the pen is in contact
+   * - 0x08
+     - ``LSF_SCALE``
+     - RW
+     - 0x00AB00AB
+     - 15:0 tip, 31:16 ring: inverse width of the line-spread model,
+       8 fraction bits (0xAB is 1/1.5 line pitches)
+   * - 0x09
+     - ``RING_DIST``
+     - RW
+     - 0x0200
+     - 15:0 tip-to-ring distance along the pen, line pitches, 8 fraction bits
+   * - 0x0A
+     - ``BASE_RATE``
+     - RW
+     - 0x1
+     - 15:0 largest baseline step per window, 1/256 counts
+   * - 0x0B
+     - ``GAIN_HOVER``
+     - RW
+     - solver section
+     - Kalman gains in hover, 15:0 position, 31:16 velocity, 16 fraction bits
+   * - 0x0C
+     - ``GAIN_CONTACT``
+     - RW
+     - solver section
+     - Kalman gains in contact, as ``GAIN_HOVER``
+   * - 0x0D
+     - ``AFE_CTL``
+     - RW
+     - 0
+     - 15:0 control word; a write sends it to the AFE
+   * - 0x0E
+     - ``GPIO``
+     - RW
+     - 0
+     - 3:0 output value, 7:4 output enable, 11:8 pin level (read only,
+       synchronized)
+   * - 0x10 + b
+     - ``FREQ[b]``
+     - RW
+     - 0x0A40 + 0x60 b
+     - 15:0 NCO step of bin b, taken at the next window start
+   * - 0x20 + b
+     - ``NOISE_FLOOR[b]``
+     - RO
+     - 0
+     - 17:0 noise floor of bin b from the last completed window
+   * - 0x30
+     - ``TRIM``
+     - WO
+     -
+     - 13:8 line, 7:0 gain trim of that line
+   * - 0x31
+     - ``WINDOW_COUNT``
+     - RO
+     - 0
+     - completed windows
+   * - 0x32
+     - ``ABORT_COUNT``
+     - RO
+     - 0
+     - aborted windows
+   * - 0x33
+     - ``SKIP_COUNT``
+     - RO
+     - 0
+     - skipped sweeps
+   * - 0x34
+     - ``DROP_COUNT``
+     - RO
+     - 0
+     - reports dropped with the FIFO full
+   * - 0x3E
+     - ``REPORT_LEVEL``
+     - RO
+     - 0
+     - 8:0 words in the report FIFO
+   * - 0x3F
+     - ``REPORT_DATA``
+     - RO
+     - 0
+     - head of the report FIFO; a read pops it
+
+The counters are 32 bits and wrap. ``host_irq`` is high while any bit of
+``IRQ_STATUS & IRQ_ENABLE`` is set.
+
+Settings hold. ``THRESH_MIN``, ``THRESH_MUL``, ``CONTACT_LEVEL``,
+``LSF_SCALE``, ``RING_DIST``, ``BASE_RATE``, ``GAIN_HOVER`` and
+``GAIN_CONTACT`` are copied when the first sample of sweep 255 is issued and the
+copy is used until the window's report is written or the window is aborted. A
+write during that time is seen at once on read-back and is used from the next
+window on. ``FREQ[b]`` is copied by the slice at the first sample of sweep 0.
+
+Requests that meet:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - ``TRIM`` write while the last sweep uses the baseline SRAM, or while
+       BIST runs
+     - waits in a 2-entry queue and is written when the SRAM is free
+       (``STATUS`` bit 3 is set meanwhile)
+   * - report due with fewer than 8 words free
+     - dropped, counted, flagged
+   * - ``REPORT_DATA`` read in the cycle the writer uses the SRAM
+     - the read is served from the fetched head word; the fetch of the next
+       word waits one cycle
+   * - ``IRQ_STATUS`` write of 1 in the same cycle as a new event on that bit
+     - the bit stays set
+   * - ``CONTROL.run`` cleared mid-window
+     - window abort; no report
+   * - settings written during the last sweep or solve
+     - used from the next window
+   * - ``CONTROL.relearn`` during the last sweep
+     - takes effect for the next window
+   * - SPI frame while ``rst_n`` is low
+     - ignored, ``spi_miso`` undriven
