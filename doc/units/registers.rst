@@ -72,12 +72,12 @@ address is ignored. Every register takes its reset value while ``rst_n`` is low.
    * - 0x0B
      - ``GAIN_HOVER``
      - RW
-     - solver section
+     - 0x08004000
      - Kalman gains in hover, 15:0 position, 31:16 velocity, 16 fraction bits
    * - 0x0C
      - ``GAIN_CONTACT``
      - RW
-     - solver section
+     - 0x4000C000
      - Kalman gains in contact, as ``GAIN_HOVER``
    * - 0x0D
      - ``AFE_CTL``

@@ -1,0 +1,166 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had only the
+requirements and the plan, and a second time later from the same two
+documents. Each entry below is a case that was worked through the plan and
+failed, the fix that the specification now carries, and the bench run, check or
+flow run that covers it. Bench runs are named as ``+test=NAME`` in
+``design.json``.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - The AFE clock runs 50 ppm fast. The slices take one word every two
+       cycles, exactly the nominal rate, so the 8-entry FIFO fills within 2 ms
+       and then drops words, losing most windows.
+     - serious
+     - A sweep is skipped when the FIFO passes its high mark and the NCOs
+       advance 64 steps. A window is 256 accepted sweeps. A real overflow
+       aborts the window and restarts at the next frame.
+     - ``afe`` (200 ppm fast over several windows, forced overflow)
+   * - 2
+     - Four Gauss-Newton fits of about 180 cycles an iteration do not fit the
+       latency on one engine.
+     - serious
+     - Two engines (tip and ring), each fitting X then Y from a closed-form
+       start with three iterations.
+     - ``workload`` (``report_latency_cycles``), first synthesis (solver
+       cells)
+   * - 3
+     - A pen lands mid-window after an empty window and its lines are learned
+       into the baselines.
+     - serious
+     - A line is tracked only when the last completed window had no pen and
+       both corrected values are below the threshold.
+     - ``cases`` (landing, approach)
+   * - 4
+     - With the sample accepted at the read slot, the products are not ready
+       for the add.
+     - serious
+     - The sample is accepted two cycles before its read slot.
+     - ``workload`` (every report word against the model)
+   * - 5
+     - BIST starts or is aborted while samples flow, and an access lands in a
+       cycle next to an ``A_BIST_EN`` change.
+     - serious
+     - A sequencer holds ``A_MEN`` and ``A_BIST_MEN`` low around every
+       change, aborts the window, empties the report FIFO and unlearns the
+       baselines.
+     - ``bist`` (start and abort in every cycle of the sequence), the
+       assertion in the SRAM wrappers
+   * - 6
+     - The die of the first plan leaves no room for the bond pads.
+     - serious
+     - Die about 2.52 x 2.42 mm, core box about 1.80 x 1.70 mm.
+     - floorplan check
+   * - 7
+     - A strip of two slices is too low and too dense with 40 um halos.
+     - serious
+     - Strip height from the slices' area at 65% plus 20 um halos (about
+       240 um).
+     - first placement (density and congestion maps)
+   * - 8
+     - A 3% uncertainty on ``tck`` leaves about 1 ns for the boundary outputs
+       in tap mode.
+     - serious
+     - ``tck`` setup uncertainty 0.225 ns; TAP and ``tdo`` next to the east
+       pads.
+     - timing of the tap mode in the full sign-off run
+   * - 9
+     - ``afe_data`` has no budget in capture and tap modes.
+     - minor
+     - AFE budget in func, bist, capture and tap.
+     - ``signoff run --early`` in CI
+   * - 10
+     - SAMPLE captures live pins and the BIST status crosses unsynchronized.
+     - minor
+     - ``done`` is synchronized, pass bits are read after it, boundary
+       captures are listed as snapshots.
+     - crossings check in the full sign-off run
+   * - 11
+     - A threshold write lands between the X and Y fits of one window.
+     - minor
+     - Settings are held from the start of the last sweep until the report
+       is written.
+     - ``spi`` (settings written in every phase)
+   * - 12
+     - ``afe_clk`` stops mid-window and the sums after the gap are rotated.
+     - minor
+     - A gap of more than 8 cycles aborts the window.
+     - ``afe`` (clock stopped mid-window)
+   * - 13
+     - Lockup latches only from ``afe_clk`` to ``core_clk``.
+     - minor
+     - A lockup latch on every change of clock in a chain.
+     - scan shift simulation
+   * - 14
+     - Changing ``NUM_BINS`` moves the floorplan and the BIST status width.
+     - minor
+     - ``NUM_BINS`` is set before the floorplan, and the floorplan places bin
+       macros by query.
+     - floorplan check (bin macros against ``NUM_BINS``)
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 15
+     - The background of a line rises above the threshold, for example after
+       a hop, and is never learned again.
+     - serious
+     - A line that stays above the threshold without a pen for 15 windows
+       is learned again; an aborted window writes no baseline;
+       ``CONTROL.relearn`` learns all lines at once.
+     - ``cases`` (hop)
+   * - 16
+     - A wrong frame in the last sweep leaves the solver and the settings
+       hold without a defined end.
+     - serious
+     - One window abort from ``afe_rx`` to every unit cancels the fits and
+       baseline writes, ends the hold and restarts at sweep 0. No report is
+       written for an aborted window.
+     - ``afe`` (wrong frame in the last sweep)
+   * - 17
+     - Gain-trim writes are deferred for 1,592 cycles with room for one.
+     - serious
+     - A write waits only while the last sweep's pass uses the baseline SRAM
+       (about 140 cycles), in a 2-entry queue.
+     - ``spi`` (trim writes during the last sweep)
+   * - 18
+     - BIST uses only the macros' BIST ports, so a stuck functional address
+       or enable pin passes production test.
+     - serious
+     - A functional-port phase after March C- writes and reads every word
+       through the functional pins with address-dependent data.
+     - ``bist``, and a planted stuck address pin that the bench must catch
+   * - 19
+     - A slowly approaching pen is learned into the baselines.
+     - serious
+     - Baseline tracking is limited to ``BASE_RATE`` per window.
+     - ``cases`` (approach) and the model's slow-approach study
+   * - 20
+     - A core reset just before the TAP captures the BIST status turns a
+       failure into a pass.
+     - serious
+     - The status carries pass bits that reset to 0 and are set only when a
+       macro completes without a failure.
+     - ``bist`` (reset before capture)

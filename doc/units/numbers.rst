@@ -1,0 +1,59 @@
+Budgets
+-------
+
+Throughput. The AFE delivers one word per ``afe_clk`` cycle, 66.67 MHz, which
+is one sample every two ``core_clk`` cycles. A window of 256 sweeps of 64 lines
+is 16,384 samples, so a solution is due every 32,768 cycles (245.8 us). The
+bins work at the sample rate and need no buffering beyond the AFE FIFO.
+
+Report latency. The report must be in the FIFO within 2,048 cycles of the
+window's last sample at the pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - cycles
+   * - FIFO, bin pipeline and magnitude of line 63
+     - 44
+   * - register stage on the magnitude buses, correction and window capture
+     - 20
+   * - Y fits after the X fits (start estimate and three iterations)
+     - 1,200
+   * - CORDIC for tilt and azimuth
+     - 80
+   * - Kalman update, both axes
+     - 100
+   * - report write (8 words)
+     - 20
+   * - total (limit 2,048)
+     - 1,464
+
+The measured figures are in the README's results table.
+
+Sum width. A sample is at most 2,047 in magnitude and the oscillator 511, so a
+product is below 2^20, and 256 sweeps give less than 2^28 per line. The sums
+are kept in 32 bits.
+
+Area. The plan's estimate per unit is below. The first synthesis decides
+``NUM_BINS`` (6 to 10) so that the count comes nearest 32,000.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - planned cells
+   * - ``afe_rx``
+     - 800
+   * - bin slice, each
+     - 2,000
+   * - ``baseline``
+     - 2,500
+   * - ``solver``
+     - 10,000
+   * - ``host``
+     - 3,000
+   * - test (TAP, boundary register, BIST)
+     - 1,300
+   * - clocking, wrappers
+     - 500
