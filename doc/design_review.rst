@@ -33,8 +33,10 @@ First review
      - Four Gauss-Newton fits of about 180 cycles an iteration do not fit the
        latency on one engine.
      - serious
-     - Two engines (tip and ring), each fitting X then Y from a closed-form
-       start with three iterations.
+     - The plan chose two engines with three iterations. The first
+       synthesis of that gave about 18,500 cells, so one engine now runs the
+       four fits in turn from a closed-form start with two iterations, which
+       follow the converged fit to within the output's 1/256 pitch (row 21).
      - ``workload`` (``report_latency_cycles``), first synthesis (solver
        cells)
    * - 3
@@ -111,8 +113,8 @@ First review
        macros by query.
      - floorplan check (bin macros against ``NUM_BINS``)
 
-Second review
--------------
+Second review and later changes
+-------------------------------
 
 .. list-table::
    :header-rows: 1
@@ -164,3 +166,17 @@ Second review
      - The status carries pass bits that reset to 0 and are set only when a
        macro completes without a failure.
      - ``bist`` (reset before capture)
+   * - 21
+     - Architecture change after the solver's first synthesis: one fit engine
+       for four fits. Worked case: the X windows arrive about 64 cycles into
+       the last sweep, two X fits of 247 cycles run while lines 32 to 63
+       arrive, and the two Y fits of 238 cycles follow; the engine is busy
+       for about 970 cycles after the X windows, so the last fit ends about
+       905 cycles after the Y windows, and Kalman, CORDIC and the report
+       write add about 240. A window abort during any fit must leave the
+       engine idle for the next window.
+     - serious
+     - Latency about 1,200 cycles against 2,048; ``win_abort`` returns the
+       engine to idle from every state.
+     - ``workload`` (``report_latency_cycles``), ``afe`` (abort in the last
+       sweep)

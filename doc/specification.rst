@@ -39,8 +39,9 @@ Units
        baseline tracking, noise floor per bin, threshold, peak search and
        7-line window capture
    * - ``solver``
-     - two fit engines (tip and ring), CORDIC for tilt and azimuth, one
-       Kalman filter per axis, report writer
+     - one fit engine that runs the four fits in turn (tip and ring, X then
+       Y), CORDIC for tilt and azimuth, one Kalman filter per axis, report
+       writer
    * - ``host``
      - SPI slave sampled by ``core_clk``, register file with window-boundary
        latching, interrupt, report FIFO on the 256x32 SRAM, AFE control

@@ -18,18 +18,20 @@ window's last sample at the pins.
      - 44
    * - register stage on the magnitude buses, correction and window capture
      - 20
-   * - Y fits after the X fits (start estimate and three iterations)
-     - 1,200
-   * - CORDIC for tilt and azimuth
-     - 80
+   * - fits still running after the Y windows (ring X, tip Y, ring Y)
+     - 905
    * - Kalman update, both axes
-     - 100
+     - 75
+   * - CORDIC for tilt and azimuth
+     - 155
    * - report write (8 words)
-     - 20
+     - 10
    * - total (limit 2,048)
-     - 1,464
+     - 1,209
 
-The measured figures are in the README's results table.
+The plan had two fit engines and three iterations. One engine with two
+iterations (see the solver section) keeps the latency at about 1,200 cycles
+and saves some 7,000 cells. The measured figures are in the README's results table.
 
 Sum width. A sample is at most 2,047 in magnitude and the oscillator 511, so a
 product is below 2^20, and 256 sweeps give less than 2^28 per line. The sums
@@ -50,7 +52,7 @@ Area. The plan's estimate per unit is below. The first synthesis decides
    * - ``baseline``
      - 2,500
    * - ``solver``
-     - 10,000
+     - 10,000 (one engine: 11,094 with plain mapping)
    * - ``host``
      - 3,000
    * - test (TAP, boundary register, BIST)
