@@ -466,19 +466,31 @@ module fit_engine (
             load_g_decoded = 1'b1;
             divide_start_decoded = sample_next != 3'd6;
             alu_enable_decoded = sample_next != 3'd0;
-            alu_base_decoded = (sample_next == 3'd1) ? BASE_ZERO : BASE_ACC;
+            if (sample_next == 3'd1) begin
+              alu_base_decoded = BASE_ZERO;
+            end else begin
+              alu_base_decoded = BASE_ACC;
+            end
             alu_dest_decoded = 3'd2;
           end
           5'd1: begin
             mul_op_decoded = MUL_GG;
             alu_enable_decoded = sample_next != 3'd0;
-            alu_base_decoded = (sample_next == 3'd1) ? BASE_ZERO : BASE_ACC;
+            if (sample_next == 3'd1) begin
+              alu_base_decoded = BASE_ZERO;
+            end else begin
+              alu_base_decoded = BASE_ACC;
+            end
             alu_dest_decoded = 3'd3;
           end
           5'd2: begin
             mul_op_decoded = MUL_GV;
             alu_enable_decoded = sample_next != 3'd0;
-            alu_base_decoded = (sample_next == 3'd1) ? BASE_ZERO : BASE_ACC;
+            if (sample_next == 3'd1) begin
+              alu_base_decoded = BASE_ZERO;
+            end else begin
+              alu_base_decoded = BASE_ACC;
+            end
             alu_dest_decoded = 3'd4;
           end
           5'd3: begin
@@ -486,14 +498,22 @@ module fit_engine (
           end
           5'd4: begin
             alu_enable_decoded = 1'b1;
-            alu_base_decoded = (sample_next == 3'd0) ? BASE_ZERO : BASE_ACC;
+            if (sample_next == 3'd0) begin
+              alu_base_decoded = BASE_ZERO;
+            end else begin
+              alu_base_decoded = BASE_ACC;
+            end
             alu_dest_decoded = 3'd0;
           end
           5'd5: begin
             mul_op_decoded = MUL_SQUARE;
             load_square_decoded = 1'b1;
             alu_enable_decoded = 1'b1;
-            alu_base_decoded = (sample_next == 3'd0) ? BASE_ZERO : BASE_ACC;
+            if (sample_next == 3'd0) begin
+              alu_base_decoded = BASE_ZERO;
+            end else begin
+              alu_base_decoded = BASE_ACC;
+            end
             alu_dest_decoded = 3'd1;
           end
           5'd6: begin

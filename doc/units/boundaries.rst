@@ -90,8 +90,9 @@ after the writer has decided to drop the report), and from ``host``:
 
 ``bist_ctrl`` to every SRAM wrapper: ``bist_en``, ``bist_men``,
 ``bist_wen``, ``bist_ren``, ``bist_addr[7:0]``, ``bist_data_sel[1:0]``,
-``bist_fport`` (the functional-port phase), ``bist_check`` (compare this
-cycle's read data); from each wrapper: ``bist_fail`` (sticky, cleared at the
+``bist_fport`` (the BIST controller holds the functional pins for the whole
+run; with ``bist_en`` low this is the functional-port phase), ``bist_check``
+(compare the data of the read sent in this cycle); from each wrapper: ``bist_fail`` (sticky, cleared at the
 start of a run).
 
 SRAM wrappers. ``sram_64x64`` and ``sram_256x32`` hold the macro, its read
