@@ -68,3 +68,5 @@ Units
 .. include:: units/clocking.rst
 
 .. include:: units/floorplan.rst
+
+.. include:: units/model.rst

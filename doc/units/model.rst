@@ -1,0 +1,447 @@
+Reference model
+---------------
+
+The reference model is a Python program in ``model/`` that needs nothing but
+numpy. It has two halves. The panel model makes the AFE stream that a pen
+over our panel gives, together with the pen's true pose in every window. The
+chain model takes a clean AFE stream through the sample path and the solver
+bit for bit and gives the eight report words of every window. Together they
+write the testbench's cases.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``model/panel.py``
+     - panel and pen model
+   * - ``model/chain.py``
+     - sample path from ``afe_rx`` to the baseline unit, then the solver
+   * - ``model/solver.py``
+     - fits, CORDIC, Kalman filters and report words (solver section)
+   * - ``model/make_cases.py``
+     - writes ``tests/cases``
+   * - ``model/check_model.py``
+     - regenerates the cases and compares them with ``tests/cases``
+   * - ``model/accuracy.py``, ``model/approach.py``
+     - the accuracy and slow-approach runs below
+
+Panel and pen
+~~~~~~~~~~~~~
+
+Distances are in line pitches. X line ``k`` lies at ``x = k`` and Y line
+``32 + k`` at ``y = k``. Sample ``n`` of the stream is taken at ``n`` times
+15 ns from line ``n mod 64``, and the first sample of the stream is sample 0.
+The pen has a tip electrode and, one pen length up the barrel, a ring
+electrode. Tilted by ``tilt`` from the panel's normal towards ``azimuth``, the
+ring sits ``L cos(tilt)`` above the tip and ``L sin(tilt)`` to the side of it.
+The tip and ring carriers run at exactly the frequencies of bins 0 and 1
+(2.669 and 2.767 MHz at the reset ``FREQ`` words) and stay continuous in
+phase across a hop.
+
+An electrode at height ``h`` couples to a line at lateral distance ``d`` with
+
+``c(h, d) = h / (h^2 + d^2) / (1 + (h / 8)^2)``.
+
+The first factor is the Lorentzian line spread of half width ``h`` that the
+solver fits. The second one fades the pen out beyond about 20 pitches, as a
+real pen's field falls off faster than ``1/h`` far away. It depends on ``h``
+alone, so it scales a profile without changing its shape. A sample is the sum
+of both electrodes' signals times the line's gain, the line's background at
+both carriers and the noise, rounded to an integer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - value
+   * - tip drive
+     - 1,240 counts at unit coupling
+   * - ring drive
+     - 990 counts at unit coupling
+   * - pen length ``L``
+     - 2.0 pitches (the ``RING_DIST`` reset value)
+   * - tip height at contact
+     - 1.5 pitches (the width of the ``LSF_SCALE`` reset value)
+   * - line gain
+     - 1 plus a Gaussian spread of 3% rms
+   * - background per line and carrier
+     - amplitude uniform from 4 to 16 counts, phase uniform
+   * - noise
+     - Gaussian, 6 counts rms, independent in every sample
+   * - pen motion
+     - key frames of position, height, tilt and azimuth, linear in time
+
+Each case and run draws the gains, backgrounds, carrier phases and noise from
+its own fixed seed. With these numbers the largest sample in the cases is
+1,099 counts, so the 12-bit range has room for a pen almost twice as strong.
+At contact the tip's largest corrected value is about 48,000 counts and its X
+fit's amplitude about 49,500. The amplitude falls to the ``CONTACT_LEVEL``
+reset value (32,768) at a tip height of about 2.6 pitches, which is where
+the report's contact flag changes. The noise bins' floors are 33 to 52
+counts. Four times the lowest floor (the reset ``THRESH_MUL``) is well below
+``THRESH_MIN``, so the threshold is 512 counts, more than ten noise standard
+deviations above the noise. In a window in which the pen lands
+within a few microseconds they rise to as much as 91 counts, because the fast
+change of amplitude spreads the carriers into the other bins.
+
+The background has the same amplitude and phase at any carrier word, so a hop
+needs no relearning in the model. A real panel may differ, and the host then
+writes ``CONTROL.relearn`` after a hop.
+
+The ring's drive is below the tip's on purpose. If the ring passed the
+threshold first during an approach, its lines would count up without
+``pen_prev`` and be relearned after 15 windows, together with the tip's
+signal on them.
+
+Gain trims. The trims live in the baseline SRAM and have no reset value, so
+every case writes all 64 of them before the stream, as a host's calibration
+would. A line's trim is ``round(256 / g - 256)`` for its gain ``g``. The
+chain model refuses to correct a line whose trim was never written.
+
+The true pose of a window is the pose at the middle of its span of stream
+samples. Positions are those of the tip, so that they compare directly with
+report word 1.
+
+Chain model
+~~~~~~~~~~~
+
+The chain model works a window at a time with numpy, and one object keeps
+what crosses windows: NCO phases, frequency words, baselines and counts, noise
+floors, ``pen_prev`` and the solver's filters.
+
+.. list-table::
+   :header-rows: 1
+
+   * - specification
+     - model
+   * - ``afe_rx``: accepted sweeps, window of 256, skipped sweeps
+     - ``Chain.run`` and ``Chain._accept``, with the skipped sweeps given as
+       a list of stream sweeps
+   * - NCO, oscillator table, ``FREQ`` copy at sweep 0
+     - ``Chain._start_window``, ``demodulate``, ``SINE`` and ``COSINE``
+       computed from the quarter-wave formula
+   * - mixer, 32-bit sums, magnitude
+     - ``demodulate``, ``magnitude``
+   * - threshold and noise floors
+     - ``Chain._finish_window``
+   * - correction, learning, tracking, peak search, windows
+     - ``Chain.baseline``
+   * - settings hold
+     - copy of the held registers and trims at the first sample of sweep 255
+   * - solver and report words
+     - ``solver.solve``
+
+While a bin's frequency word stays the same, the phase of a sample is the
+word times the sample's stream number plus a constant. Skipped sweeps keep it
+so, since the NCOs step 64 times over each. The model therefore computes the
+phases of a whole window at once from stream numbers.
+
+The specification leaves three points to the implementation, and the model
+fixes them as follows. A register write is taken to complete during a given
+stream sweep, after that sweep's first sample, so a copy taken at the first
+sample of sweep 0 or sweep 255 sees every write that completed in an earlier
+sweep. A sweep skipped between the last sweep of one window and sweep 0 of the
+next counts in the next window's report, and the NCOs step over it with the
+old frequency word. Reports are never dropped, because the cases hold at most
+six windows and the FIFO holds 32 reports.
+
+``python3 model/chain.py tests/cases/workload --skip 700`` prints the report
+words of every complete window of a case, here with stream sweep 700
+discarded by ``afe_rx``. This is how a testbench run that skips sweeps is
+checked. Every skip moves the end of the last window one sweep later, so the
+stream needs one extra sweep per skip for its last window to complete.
+
+Carrier words
+~~~~~~~~~~~~~
+
+A line is sampled once a sweep. A carrier at word ``fa`` seen through the bin
+at word ``fb`` therefore leaves a difference term and a sum term, which turn
+by ``(fa - fb) / 1024`` and ``(fa + fb) / 1024`` of a turn per sweep. Over
+256 sweeps both vanish only when each of ``fa - fb`` and ``fa + fb`` is a
+multiple of 4 and not a multiple of 1,024. For a bin's own carrier only the
+sum term is left, so a word that is a multiple of 512 doubles or cancels its
+own carrier depending on the phase. A 1,000-count carrier at 0x0E00 gave a
+magnitude of 127,060 against 62,968 at 0x0E20. The reset words meet the rule
+for any ``NUM_BINS`` from 6 to 10, and so do the hop case's 0x0E20 and
+0x0E80. For these words the table quantization leaves at most 82 counts of
+a 1,000-count carrier in another bin. ``carrier_conflicts`` in
+``model/chain.py`` checks a set of words, and the case generator checks every
+set it uses.
+
+Test cases
+~~~~~~~~~~
+
+``python3 model/make_cases.py`` writes one directory per case under
+``tests/cases``. Every ``.hex`` file starts with a comment line that
+``$readmemh`` skips and ends with a sentinel of all ones.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``afe.hex``
+     - one AFE word a line, 4 hex digits ``{3'b000, frame, data[11:0]}``,
+       whole sweeps from line 0 of the first sweep, sentinel ``FFFF``
+   * - ``regs.hex``
+     - SPI writes applied after reset and before the stream, 10 hex digits
+       ``{command, data}``, sentinel ``FFFFFFFFFF``
+   * - ``reports.hex``
+     - expected report words, 8 per window in order, 8 hex digits, sentinel
+       ``FFFFFFFF``
+   * - ``case.txt``
+     - what the case holds, its sweeps and windows and the command that
+       wrote it
+
+Window 0 of every case learns the baselines with the pen far away and still
+gives a report.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - windows
+     - contents
+   * - ``short``
+     - 2
+     - the pen lands at contact at the start of window 1
+   * - ``workload``
+     - 6
+     - the pen comes down to hover in window 1, reaches contact in window 2
+       and moves and tilts through windows 3 to 5 (the sustained workload)
+   * - ``no_pen``
+     - 2
+     - no pen in range
+   * - ``edge``
+     - 5
+     - one still pose per window with tip peaks at lines 0 and 63, at lines
+       31 and 32, beyond the corner of lines 0 and 63, and inside; held
+       settings other than their reset values
+   * - ``landing``
+     - 4
+     - no pen in window 1, landing in the middle of window 2
+   * - ``approach``
+     - 6
+     - the pen descends from 26 to 12 pitches over windows 1 to 5 and passes
+       the threshold in window 3
+   * - ``hop``
+     - 5
+     - new tip and ring carriers from window 3
+
+The last line of the hop case's ``case.txt`` reads
+``hop_at_sweep=640 freq0=0x0E20 freq1=0x0E80``. The testbench completes both
+``FREQ`` writes while stream sweep 640 is in progress. Any time after the
+first sample of window 2 (sweep 512) and before the first sample of window 3
+(sweep 768) gives the same reports.
+
+``python3 model/check_model.py`` writes the cases again into
+``build/model/cases`` and compares every file byte for byte with
+``tests/cases``. It prints one line per case and a closing count, and exits
+with 1 on a difference, a missing or extra file, or a generator that fails or
+runs past 900 s. The cases were written with Python 3.11 and numpy 2.4. numpy
+does not promise that its random generators keep their streams across
+releases, so a new numpy can show up here as a difference in ``afe.hex``
+without any fault in the model.
+
+Accuracy
+~~~~~~~~
+
+``python3 model/accuracy.py`` (seed 31) runs one learning window with the pen
+far away and then 600 windows, each with the pen held still at its own pose.
+The poses combine the tip heights 1.5, 2.5 and 4.0 pitches with the tilts 0,
+15, 30, 45 and 60 degrees, 40 of each pair, at random positions between lines
+3 and 28 on both axes and at random azimuths. The settings are the reset
+values. We compare the report words with the panel model's pose: the tip's
+fitted X and Y (word 1) as a distance, and tilt and azimuth (word 7). Azimuth
+is only counted from a tilt of 15 degrees. Every electrode was found on both
+axes in all 600 windows.
+
+.. list-table:: Errors of the fixed-point chain, rms / 95th percentile / largest
+   :header-rows: 1
+
+   * - tip height
+     - tip position (pitch)
+     - ring position (pitch)
+     - tilt (degrees)
+     - azimuth (degrees)
+   * - 1.5 (contact)
+     - 0.02 / 0.03 / 0.04
+     - 0.19 / 0.38 / 0.50
+     - 5.0 / 9.4 / 15.4
+     - 9.4 / 20.3 / 42.4
+   * - 2.5
+     - 0.06 / 0.09 / 0.11
+     - 0.43 / 0.79 / 1.08
+     - 13.1 / 28.4 / 45.0
+     - 19.3 / 38.2 / 89.2
+   * - 4.0
+     - 0.25 / 0.45 / 0.51
+     - 0.85 / 1.49 / 2.04
+     - 24.8 / 45.5 / 75.0
+     - 49.4 / 128.2 / 174.1
+
+The tip position is good to a few hundredths of a pitch at contact. Tilt and
+azimuth are much worse, and the cause is the background. The baseline is
+subtracted from magnitudes, while the background adds to the pen's signal as
+a vector. Once the pen is there, a line whose background has magnitude ``b``
+can be off by up to ``b`` either way. The ring's profile is wider and weaker
+than the tip's, so its fit suffers most, and an error of 0.19 pitch in the
+ring's position over a pen length of 2 pitches is already about 5 degrees of
+tilt. The same run with other backgrounds shows this at contact:
+
+.. list-table:: Errors at contact against the background (rms)
+   :header-rows: 1
+
+   * - background (counts)
+     - noise (counts)
+     - tip (pitch)
+     - ring (pitch)
+     - tilt (degrees)
+     - azimuth (degrees)
+   * - none
+     - none
+     - 0.00
+     - 0.03
+     - 0.9
+     - 1.2
+   * - none
+     - 6
+     - 0.00
+     - 0.03
+     - 0.9
+     - 1.2
+   * - 4 to 16
+     - 6
+     - 0.02
+     - 0.19
+     - 5.0
+     - 9.4
+   * - 10 to 40
+     - 6
+     - 0.05
+     - 0.42
+     - 11.7
+     - 19.6
+
+These rows come from ``--background 0 --noise 0``, ``--background 0``, the
+default and ``--background 40``. Without background the chain's own error
+(fixed-point sums, magnitude, fit and CORDIC, plus the line-spread width that
+the fit does not adjust) stays near one degree of tilt at contact. Better
+angles on a panel with a background at the carriers would need the baseline
+to be kept and subtracted as I and Q, which the specification does not do.
+
+Edges. With ``--edge`` the tip lies within 2.5 pitches inside the first or
+last X line, and the error of the tip's position grows to 0.21 pitch rms and
+0.48 at most at contact (0.57 rms and 1.18 at most at 4 pitches). The fit
+takes the lines outside the axis, which read 0 in the window, as measured
+samples, so a tip near the edge is pulled inwards.
+
+Magnitude approximation. ``max(mx, mx - mx/8 + mn/2)`` lies between 3.0% below
+and 0.8% above ``sqrt(I^2 + Q^2)``, depending on the phase of the line's sum.
+All lines of one electrode see the same phase between carrier and NCO, so the
+approximation scales a profile and leaves positions alone. The run with
+``--exact-magnitude`` gave the tip errors to within 0.01 pitch and 4.9
+degrees rms of tilt at contact against 5.0.
+
+Slow approach
+~~~~~~~~~~~~~
+
+A pen that comes down slowly raises the corrected value of its lines a little
+in every window. While a line stays below the threshold, tracking moves its
+baseline towards the pen by at most ``BASE_RATE``, so the baseline can learn
+the pen as long as the pen is slower than that.
+
+``python3 model/approach.py`` lets the baselines learn with the pen 60 pitches
+away above (14.3, 17.6), tilted by 20 degrees. The pen then descends at
+constant speed from 30 to 12 pitches over 1,000, 4,000 or 16,000 windows,
+while its peak signal rises from about a quarter of the threshold to three
+times it. Each run stops at the first window in which the tip is found. The
+drift is the largest rise of a tip baseline since the learning window. The
+slowest approach, over 64,000 windows (``--windows 64000 --rates 0,1``), lasts
+as long as the reset ``BASE_RATE`` needs to move a baseline by 250 counts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - approach (windows)
+     - duration (s)
+     - ``BASE_RATE``
+     - tip found in window
+     - height then (pitch)
+     - baseline drift (counts)
+   * - 1,000
+     - 0.25
+     - 0 (no tracking)
+     - 514
+     - 20.8
+     - 0
+   * - 1,000
+     - 0.25
+     - 1 (reset value)
+     - 514
+     - 20.8
+     - 2.0
+   * - 1,000
+     - 0.25
+     - 0xFFFF
+     - never
+     -
+     - 1,725
+   * - 4,000
+     - 0.98
+     - 0
+     - 2,105
+     - 20.5
+     - 0
+   * - 4,000
+     - 0.98
+     - 1
+     - 2,187
+     - 20.2
+     - 8.5
+   * - 4,000
+     - 0.98
+     - 0xFFFF
+     - never
+     -
+     - 1,804
+   * - 16,000
+     - 3.93
+     - 0
+     - 8,321
+     - 20.6
+     - 0
+   * - 16,000
+     - 3.93
+     - 1
+     - 8,558
+     - 20.4
+     - 33.4
+   * - 16,000
+     - 3.93
+     - 0xFFFF
+     - never
+     -
+     - 1,827
+   * - 64,000
+     - 15.7
+     - 0
+     - 31,693
+     - 21.1
+     - 0
+   * - 64,000
+     - 15.7
+     - 1
+     - 40,403
+     - 18.6
+     - 157.8
+
+With the reset value the baselines under the pen rise by one count every
+256 windows, which is the most that the rule allows.
+Up to 16,000 windows the pen is found within 0.4 pitch of the height at which
+it would be found without tracking. In the slowest approach the baselines
+take up 158 counts, and the pen is found 2.1 s later and 2.4 pitches lower,
+but it is found. With an unclamped rate the baselines follow a sixteenth of
+the difference in every window, they learn the approaching pen, and it is
+never found.
