@@ -1,0 +1,45 @@
+# Scan shift at 25 MHz
+
+set constraints_dir [file dirname [info script]]
+
+# clocks
+# The tester pulses core_clk and afe_clk together while shifting, so paths
+# between them are timed as synchronous and the lockup latches cover the skew.
+set core_period 40.0
+set afe_period 40.0
+source $constraints_dir/clocks.tcl
+
+# mode
+# Scan mode with the scan enable on afe_frame high. rst_n stays high while
+# the chains shift, since in scan mode it reaches every register.
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 0 [get_pins u_tap/extest_reg/Q]
+set_case_analysis 0 [get_pins u_tap/sample_reg/Q]
+set_case_analysis 1 [get_pins u_tap/scan_ir_reg/Q]
+set_case_analysis 0 [get_pins u_tap/bist_req_reg/Q]
+set_case_analysis 1 [get_ports afe_frame]
+set_case_analysis 1 [get_ports rst_n]
+
+# pins
+source $constraints_dir/board.tcl
+source $constraints_dir/jtag.tcl
+source $constraints_dir/host.tcl
+
+# scan ports
+# The AFE data pins and every output but TDO are timed against core_clk, 10 ns
+# from the clock edge at the pins. afe_data[5:0] carry the scan inputs and six
+# output pads the scan outputs.
+set_input_delay -clock core_clk -max 10.0 [get_ports afe_data[*]]
+set_input_delay -clock core_clk -min 0.0 [get_ports afe_data[*]]
+set_output_delay -clock core_clk -max 10.0 [get_ports {afe_ctl_clk afe_ctl_data afe_ctl_strobe spi_miso host_irq gpio[*]}]
+set_output_delay -clock core_clk -min 0.0 [get_ports {afe_ctl_clk afe_ctl_data afe_ctl_strobe spi_miso host_irq gpio[*]}]
+
+# core_clk to tck
+# The BIST done flag shifts with its chain and reaches the TAP's synchronizer.
+set_max_delay 7.5 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks tck]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks tck]
+
+# clock tree built
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
