@@ -1,7 +1,9 @@
 Unit boundaries
 ---------------
 
-All signals below are on ``core_clk`` and every pulse lasts one cycle.
+All signals below are on ``core_clk`` and every pulse lasts one cycle. The
+units' further ports (resets, clock-gate enables, held settings) are listed
+with each unit. ``afe_rst_n`` is asserted whenever ``core_rst_n`` is.
 ``stylus_core`` connects the units; the pads and the boundary register sit in
 ``stylus``.
 
@@ -36,7 +38,8 @@ All signals below are on ``core_clk`` and every pulse lasts one cycle.
      - pulse: the last sample of sweep 255 has been issued
    * - ``skip_count``
      - 8
-     - sweeps skipped in the current window, saturating
+     - sweeps skipped since the last ``win_done`` or abort, saturating; a
+       skip just before a window's first sample counts for that window
 
 Each ``bin_slice`` to ``baseline``: ``mag_valid``, ``mag_line[5:0]``,
 ``mag[17:0]``. ``baseline`` takes ``mag_valid`` and ``mag_line`` of slice 0 and
