@@ -176,7 +176,8 @@ Second review and later changes
        write add about 240. A window abort during any fit must leave the
        engine idle for the next window.
      - serious
-     - Latency about 1,200 cycles against 2,048; ``win_abort`` returns the
-       engine to idle from every state.
+     - Latency about 1,200 cycles against 2,048; an abort before the
+       window's ``win_done`` returns the engine to idle; a later abort
+       leaves the solve to finish.
      - ``workload`` (``report_latency_cycles``), ``afe`` (abort in the last
        sweep)

@@ -4,6 +4,7 @@ from dataclasses import dataclass, field
 import math
 
 ITERATIONS = 2
+AXIS_LINES = 32
 CORDIC_STEPS = 15
 NORMALIZE_STEPS = 16
 SCALE_MAX = 4095
@@ -79,9 +80,16 @@ def point_terms(u):
     return g, b
 
 
-def sums(samples, scale, centre):
+def inside_axis(peak):
+    """Samples of the window whose lines lie on the axis; the others read 0 and are left out."""
+    return [0 <= peak + j - 3 < AXIS_LINES for j in range(7)]
+
+
+def sums(samples, scale, centre, inside):
     s1 = s2 = s3 = t1 = t2 = 0
     for j in range(7):
+        if not inside[j]:
+            continue
         u = 8 * scale * (j - 3) - centre
         u = max(-U_LIMIT, min(U_LIMIT, u))
         g, b = point_terms(u)
@@ -110,15 +118,16 @@ def limit24(value):
     return min(value, DENOMINATOR_MAX)
 
 
-def fit(window, scale_setting):
+def fit(window, scale_setting, peak):
     scale = max(1, min(SCALE_MAX, scale_setting))
+    inside = inside_axis(peak)
     samples, exponent = normalize(window)
     centre = start_estimate(samples, scale)
     centre_limit = 24 * scale
     step_limit = 4 * scale
 
     for _ in range(ITERATIONS):
-        amplitude_term, centre_term, determinant = cramer(sums(samples, scale, centre))
+        amplitude_term, centre_term, determinant = cramer(sums(samples, scale, centre, inside))
         if amplitude_term > 0:
             step = divide(abs(centre_term) << 12, limit24(amplitude_term))
             step = min(step, step_limit)
@@ -138,7 +147,7 @@ def fit(window, scale_setting):
 def fit_axis(found, peak, window, scale_setting):
     if not found:
         return Fit()
-    offset, amplitude = fit(window, scale_setting)
+    offset, amplitude = fit(window, scale_setting, peak)
     return Fit(True, (peak << 8) + offset, amplitude)
 
 

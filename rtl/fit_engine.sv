@@ -2,7 +2,8 @@
 // tip X, ring X, tip Y, ring Y. A fit normalizes the window, takes a parabolic
 // start and runs two Gauss-Newton iterations. In an iteration the divider forms
 // 1 / (1 + u^2) for one sample while the multiplier does the products of the
-// sample before, so a sample takes nine cycles on a fixed schedule.
+// sample before, so a sample takes nine cycles on a fixed schedule. Samples
+// whose lines lie off the axis keep their slot but add nothing to the sums.
 module fit_engine (
   input  logic         clk,
   input  logic         rst_n,
@@ -775,6 +776,15 @@ module fit_engine (
   assign sum_s3 = saturate16(34'(acc[3] >>> 9));
   assign sum_t2 = saturate16(34'(acc[4] >>> 10));
 
+  // Samples on the axis
+  logic [4:0] peak_current;
+  logic [5:0] sample_line;
+  logic       sample_on_axis;
+
+  assign peak_current = fit[1] ? peak_y[fit[0]] : peak_x[fit[0]];
+  assign sample_line = 6'(peak_current) + 6'(sample);
+  assign sample_on_axis = sample_line >= 6'd3 && sample_line <= 6'd34;
+
   // Multiplier operands
   logic signed [15:0] u_clamped;
   logic [14:0]        g_clamped;
@@ -985,7 +995,7 @@ module fit_engine (
   logic [20:0]        amplitude_scaled;
   logic [20:0]        amplitude;
 
-  assign position_base = 20'({fit[1] ? peak_y[fit[0]] : peak_x[fit[0]], 12'd8});
+  assign position_base = 20'({peak_current, 12'd8});
   assign position_sum = sign ? position_base - 20'(quotient) : position_base + 20'(quotient);
   assign position_value = 16'(position_sum >>> 4);
   assign amplitude_scaled = {quotient, 5'd0} >> (5'd5 - 5'(exponent));
@@ -1069,8 +1079,15 @@ module fit_engine (
         reciprocal_denominator <= 24'(product[29:8]) + 24'h004000;
       end
 
+      // We leave a sample off the axis out of the sums by clearing its g
+      // rather than skipping its slot. Every product of that sample is then 0
+      // and the schedule keeps its length.
       if (load_g) begin
-        g <= g_clamped;
+        if (sample_on_axis) begin
+          g <= g_clamped;
+        end else begin
+          g <= '0;
+        end
       end
 
       if (load_b) begin

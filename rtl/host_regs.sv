@@ -2,7 +2,8 @@
 // Register accesses come from the SPI slave as one-cycle read and write
 // pulses, and read data is registered one cycle after the read. The settings
 // that the baseline unit and the solver use are held from the first sample of
-// sweep 255 until the window's report is written or the window is aborted.
+// sweep 255 until the window's report is written, or until the window is
+// aborted before its last sample.
 module host_regs
   import stylus_pkg::*;
 (
@@ -108,7 +109,9 @@ module host_regs
   logic [31:0]          skip_total;
   logic [31:0]          drop_total;
   logic                 hold_start;
+  logic                 hold_abort;
   logic                 holding;
+  logic                 held_window_done;
   logic                 trim_push;
   logic                 trim_pop;
   logic [1:0]           trim_count;
@@ -334,14 +337,17 @@ module host_regs
   end
 
   // settings hold
-  // An abort ends the hold even when it meets the first sample of sweep 255,
-  // because that window will not write a report to end it.
+  // Once win_done has come, an abort belongs to the next window and the held
+  // window still writes its report, so only an earlier abort ends the hold. An
+  // abort that meets the first sample of sweep 255 also ends it, because that
+  // window will not write a report.
   assign hold_start = smp_valid & smp_last & (smp_line == 6'd0);
+  assign hold_abort = win_abort & (hold_start | ~held_window_done);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       holding <= 1'b0;
-    end else if (win_abort) begin
+    end else if (hold_abort) begin
       holding <= 1'b0;
     end else if (hold_start) begin
       holding <= 1'b1;
@@ -350,15 +356,27 @@ module host_regs
     end
   end
 
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      held_window_done <= 1'b0;
+    end else if (hold_start) begin
+      held_window_done <= 1'b0;
+    end else if (win_done) begin
+      held_window_done <= 1'b1;
+    end
+  end
+
   // The held copy loads one cycle after a settings write while no hold runs,
   // and once more when a hold ends, to take the writes made during the hold.
   // A write that lands on the edge where a hold starts therefore waits for
-  // the hold to end.
+  // the hold to end. A hold can still run when the next one starts if a BIST
+  // run stopped the baseline pass after win_done, so no report came to end
+  // it. The copy then loads as the new hold starts.
   assign settings_written = reg_write && (reg_addr == REG_THRESH_MIN || reg_addr == REG_THRESH_MUL
                             || reg_addr == REG_CONTACT_LEVEL || reg_addr == REG_LSF_SCALE
                             || reg_addr == REG_RING_DIST || reg_addr == REG_BASE_RATE
                             || reg_addr == REG_GAIN_HOVER || reg_addr == REG_GAIN_CONTACT);
-  assign copy_settings = holding ? (rep_done || win_abort) : settings_changed;
+  assign copy_settings = holding ? (rep_done || hold_abort || hold_start) : settings_changed;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -1,7 +1,8 @@
 // Solver: fits the tip and the ring on both axes, then computes tilt and
 // azimuth, updates the Kalman filters and writes the window's report. The fit
-// engine starts on the X windows and goes on to the Y windows. win_abort
-// cancels the solve until the last fit is done; after that it runs to the end.
+// engine starts on the X windows and goes on to the Y windows. An abort
+// cancels the solve only while the window is still being received, up to its
+// win_done. A later abort belongs to the next window and leaves this one alone.
 module solver (
   input  logic         clk,
   input  logic         rst_n,
@@ -23,6 +24,7 @@ module solver (
   input  logic         bist_flag,
   input  logic [7:0]   skip_count,
   input  logic         win_abort,
+  input  logic         win_done,
 
   // held settings
   input  logic [23:0]  contact_level,
@@ -51,9 +53,23 @@ module solver (
   state_t state;
   logic   cancel;
   logic   new_window;
+  logic   window_complete;
 
+  // An abort in the cycle of the X windows belongs to the window they start,
+  // so it cancels them too.
   assign new_window = axis_done && !axis_y;
-  assign cancel = win_abort && (state == IDLE || state == FITTING);
+  assign cancel = win_abort && (new_window || (state == FITTING && !window_complete));
+
+  // Window received
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      window_complete <= 1'b0;
+    end else if (new_window) begin
+      window_complete <= 1'b0;
+    end else if (win_done) begin
+      window_complete <= 1'b1;
+    end
+  end
 
   // Fit engine
   logic [3:0]  found;
@@ -115,7 +131,7 @@ module solver (
   logic [15:0] tilt;
   logic [15:0] azimuth;
 
-  assign finish_start = state == FITTING && fits_done && !win_abort && !new_window;
+  assign finish_start = state == FITTING && fits_done && !cancel && !new_window;
   assign angles_valid = tip_x_found && tip_y_found && ring_x_found && ring_y_found;
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -317,6 +317,7 @@ module stylus_core
     .window_count(window_count),
     .bist_flag(bist_flag),
     .win_abort(win_abort),
+    .win_done(win_done),
     .contact_level(contact_level),
     .lsf_scale_tip(lsf_scale[15:0]),
     .lsf_scale_ring(lsf_scale[31:16]),

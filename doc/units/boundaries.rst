@@ -77,7 +77,8 @@ the magnitude bus ``mag_bus[NUM_BINS*18-1:0]`` (bin b in bits
 ``host`` to ``solver``: ``window_count[7:0]`` (the low byte of
 ``WINDOW_COUNT``, which counts at ``win_done``) and ``bist_flag`` (BIST has
 overwritten the memories since the last report; cleared by ``rep_done``).
-``afe_rx`` gives ``skip_count`` and ``baseline`` gives ``learned``.
+``afe_rx`` gives the solver ``skip_count``, ``win_abort`` and ``win_done``
+without the broadcast register stage, and ``baseline`` gives ``learned``.
 
 ``solver`` to ``baseline``: ``pen_prev`` (the tip was found on either axis in
 the last completed window).

@@ -131,7 +131,9 @@ sweep 255, so the count is final from then on.
 An aborted window writes no report and leaves the baselines as they were after
 the last line written before the abort. Fits in progress are cancelled, the
 settings hold ends, ``ABORT_COUNT`` counts it and ``IRQ_STATUS.window_abort``
-is set. Processing restarts at sweep 0 of the next window.
+is set. Processing restarts at sweep 0 of the next window. An abort after
+``win_done`` belongs to the next window, and the window that has just completed
+still finishes its baseline pass, fits, filters and report.
 
 Bin slice
 ~~~~~~~~~

@@ -75,9 +75,17 @@ copy. While no hold runs, the copy loads one cycle after every settings write,
 and when a hold ends it loads once more to take the writes made meanwhile.
 The hold starts at the end of the cycle in which ``afe_rx`` issues a sample
 with ``smp_last`` set on line 0. A write that takes effect on that same edge is
-used only from the next window. The hold ends with ``rep_done`` or
-``win_abort``. If ``win_abort`` comes in the cycle that would start a hold, no
-hold starts, because that window writes no report.
+used only from the next window. The hold ends with ``rep_done``, or with a
+``win_abort`` when no ``win_done`` has come since the hold started. An abort
+after ``win_done`` belongs to the next window, so the hold goes on until the
+held window's report is written. If ``win_abort`` comes in the cycle that
+would start a hold, no hold starts, because that window writes no report.
+
+One case leaves a hold without an end. A BIST run that starts between
+``win_done`` and the Y windows stops the baseline pass, and that window then
+writes no report. A hold that is still running when the next one starts
+therefore loads the copy on that edge, as if it had ended just before, so the
+next window always starts with the settings written so far.
 
 .. list-table::
    :header-rows: 1
@@ -162,9 +170,15 @@ of a BIST run, and the FIFO is empty when the run ends.
        not occur in use)
    * - ``bist_end`` and ``rep_done`` in one cycle
      - ``bist_flag`` is set
-   * - a report due while BIST runs (a run that starts between ``win_done``
-       and the report aborts no window)
+   * - ``win_abort`` after ``win_done`` and before that window's
+       ``rep_done``
+     - the hold goes on and the report is written with the held settings,
+       and the abort counts for the next window
+   * - a report due while BIST runs
      - dropped and counted, because ``rep_space`` is low
+   * - BIST run that starts between ``win_done`` and the Y windows
+     - no report and no ``rep_done`` for that window, and the held copy
+       loads at the next hold start
 
 AFE control
 ~~~~~~~~~~~

@@ -273,12 +273,12 @@ axes in all 600 windows.
    * - 2.5
      - 0.06 / 0.09 / 0.11
      - 0.43 / 0.79 / 1.08
-     - 13.1 / 28.4 / 45.0
+     - 13.2 / 28.4 / 45.0
      - 19.3 / 38.2 / 89.2
    * - 4.0
      - 0.25 / 0.45 / 0.51
-     - 0.85 / 1.49 / 2.04
-     - 24.8 / 45.5 / 75.0
+     - 0.85 / 1.52 / 2.04
+     - 25.1 / 46.8 / 75.0
      - 49.4 / 128.2 / 174.1
 
 The tip position is good to a few hundredths of a pitch at contact. Tilt and
@@ -302,14 +302,14 @@ tilt. The same run with other backgrounds shows this at contact:
    * - none
      - none
      - 0.00
-     - 0.03
-     - 0.9
+     - 0.02
+     - 0.7
      - 1.2
    * - none
      - 6
      - 0.00
      - 0.03
-     - 0.9
+     - 0.7
      - 1.2
    * - 4 to 16
      - 6
@@ -327,15 +327,18 @@ tilt. The same run with other backgrounds shows this at contact:
 These rows come from ``--background 0 --noise 0``, ``--background 0``, the
 default and ``--background 40``. Without background the chain's own error
 (fixed-point sums, magnitude, fit and CORDIC, plus the line-spread width that
-the fit does not adjust) stays near one degree of tilt at contact. Better
+the fit does not adjust) stays below one degree of tilt at contact. Better
 angles on a panel with a background at the carriers would need the baseline
 to be kept and subtracted as I and Q, which the specification does not do.
 
 Edges. With ``--edge`` the tip lies within 2.5 pitches inside the first or
-last X line, and the error of the tip's position grows to 0.21 pitch rms and
-0.48 at most at contact (0.57 rms and 1.18 at most at 4 pitches). The fit
-takes the lines outside the axis, which read 0 in the window, as measured
-samples, so a tip near the edge is pulled inwards.
+last X line. The fit leaves out the lines outside the axis, which read 0 in
+the window, and at contact the tip's position is then as good as inside the
+panel, 0.02 pitch rms and 0.04 at most. Higher up the profile is wider and
+loses more of its lines at the edge, so the error grows to 0.17 pitch rms at
+2.5 pitches and 0.38 rms (0.83 at most) at 4 pitches, against 0.06 and 0.25
+inside. When the fit still took those lines as measured samples, the tip was
+pulled inwards by 0.21 pitch rms at contact.
 
 Magnitude approximation. ``max(mx, mx - mx/8 + mn/2)`` lies between 3.0% below
 and 0.8% above ``sqrt(I^2 + Q^2)``, depending on the phase of the line's sum.

@@ -52,7 +52,7 @@ Area. The plan's estimate per unit is below. The first synthesis decides
    * - ``baseline``
      - 2,500
    * - ``solver``
-     - 10,000 (one engine: 11,094 with plain mapping)
+     - 10,000 (one engine: 11,068 with plain mapping)
    * - ``host``
      - 3,000
    * - test (TAP, boundary register, BIST)

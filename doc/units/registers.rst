@@ -166,6 +166,14 @@ Requests that meet:
      - the bit stays set
    * - ``CONTROL.run`` cleared mid-window
      - window abort; no report
+   * - ``CONTROL.run`` cleared, or a frame or gap fault, after the last
+       sample of a window and before its report
+     - the report of the completed window is written with its held settings,
+       and the abort, if any, counts for the next window
+   * - BIST started after the last sample of a window and before its report
+     - the report is dropped and counted if it falls due while the run lasts,
+       and is not written at all if the run starts before the window's last
+       lines are corrected (about 25 cycles after its last sample at the pins)
    * - settings written during the last sweep or solve
      - used from the next window
    * - ``CONTROL.relearn`` during the last sweep

@@ -92,7 +92,9 @@ offset, clamped to half a line pitch:
 * ``c = (p0 * s) >> 9``.
 
 Iteration. The engine runs two Gauss-Newton iterations. Each one goes over
-the seven samples, ``j = 0`` to 6, and starts its sums at zero:
+the seven samples, ``j = 0`` to 6, and starts its sums at zero. A sample whose
+line ``P + j - 3`` lies outside 0 to 31 is off the axis and adds nothing to
+any sum. For the others:
 
 * ``u = clamp(8 s (j - 3) - c, -32767, 32767)``;
 * ``q = (u * u) >> 8``;
@@ -133,55 +135,112 @@ Results. After the second iteration:
 The fit runs only for an electrode that was found on that axis. Its position
 and amplitude otherwise read 0.
 
-Accuracy. We fitted Lorentzian profiles ``A / (1 + ((k - x0) s)^2)`` with
-``x0`` uniform over lines 4 to 27, ``A`` from 2,000 to 100,000 counts and
-Gaussian noise, 3,000 profiles a row, with the model and with the same
-iteration in floating point run to convergence. The figures are from that
-scratch run of the model, not from the chain model or silicon.
+Edges. Lines off the axis read 0 in the window, and a fit that took them as
+measured samples would pull a pen near the first or last line inwards (by 0.21
+pitch rms at ``LSF_SCALE`` 0xAB). Leaving them out of the sums removes that
+bias. The start estimate still takes such a sample as 0, and the two
+iterations correct the start. In the engine an off-axis sample keeps its nine
+cycles, but its ``g`` is cleared, so every product of that sample is 0 and the
+schedule does not change.
+
+Accuracy. We fitted Lorentzian profiles ``A / (1 + ((k - x0) s)^2)`` on the
+32 lines of an axis, with ``A`` log-uniform from 2,000 to 100,000 counts and
+Gaussian noise given as a fraction of ``A``, 3,000 profiles a row. ``x0`` is
+uniform over lines 4 to 27 inside the axis, and over 0 to 2.5 and 28.5 to 31
+at its ends. The peak is the first largest line, and the window has zeros off
+the axis, as the baseline unit sends it. Each window went through the model
+and through the same model fitted in floating point by damped Gauss-Newton
+run to convergence on the same samples. The figures are from that scratch run
+of the model, not from the chain model or silicon.
 
 .. list-table::
    :header-rows: 1
 
-   * - ``LSF_SCALE``
+   * - ``x0``
+     - ``LSF_SCALE``
      - noise (of ``A``)
      - error rms (pitch)
      - error max (pitch)
      - model against converged float fit, rms
-   * - 0xAB
+   * - inside
+     - 0xAB
      - 0
      - 0.0012
-     - 0.0031
+     - 0.0032
      - 0.0012
-   * - 0xAB
+   * - inside
+     - 0xAB
      - 1%
      - 0.0140
-     - 0.053
+     - 0.051
      - 0.0012
-   * - 0xAB
+   * - inside
+     - 0xAB
      - 3%
      - 0.042
-     - 0.167
+     - 0.157
      - 0.0013
-   * - 0x40
+   * - inside
+     - 0x40
      - 0
      - 0.0015
+     - 0.0042
+     - 0.0015
+   * - inside
+     - 0x100
+     - 0
+     - 0.0012
+     - 0.0032
+     - 0.0012
+   * - inside
+     - 0x200
+     - 0
+     - 0.0019
+     - 0.0083
+     - 0.0019
+   * - ends
+     - 0xAB
+     - 0
+     - 0.0013
+     - 0.0059
+     - 0.0013
+   * - ends
+     - 0xAB
+     - 1%
+     - 0.0158
+     - 0.074
+     - 0.0013
+   * - ends
+     - 0xAB
+     - 3%
+     - 0.048
+     - 0.238
+     - 0.0015
+   * - ends
+     - 0x40
+     - 0
+     - 0.0019
+     - 0.0106
+     - 0.0019
+   * - ends
+     - 0x100
+     - 0
+     - 0.0012
      - 0.0041
-     - 0.0015
-   * - 0x100
-     - 0
      - 0.0012
-     - 0.0029
-     - 0.0012
-   * - 0x200
+   * - ends
+     - 0x200
      - 0
-     - 0.0019
-     - 0.0084
-     - 0.0019
+     - 0.0020
+     - 0.0158
+     - 0.0020
 
 Without noise the error is the rounding to 8.8 (rms 1/256 / sqrt(12) =
-0.0011), and with noise the model follows the converged fit to that rounding.
-Two iterations are therefore enough. A third one changed 7% of 15,000 fitted
-positions, by at most 10 LSB, all within the fit's noise. The amplitude was
+0.0011), and with noise the model follows the converged fit to that rounding,
+at the ends of the axis as well as inside. Two iterations are therefore
+enough. A third one changed 7% of 15,000 fitted positions, by at most 10 LSB,
+all within the fit's noise. At the ends the noise costs a little more, because
+a window there has only four to six samples on the axis. The amplitude was
 within 0.9% rms of ``A`` at 1% noise over ``LSF_SCALE`` 0x40 to 0x200.
 
 Tilt and azimuth
@@ -268,14 +327,21 @@ window counts as completed: the filters keep their update, and ``pen_prev``
 becomes 1 when the tip was found on either axis and 0 otherwise. ``pen_prev``
 is 0 after reset.
 
-``win_abort`` cancels the solve at any point before the last fit is done. The
-fits stop, the filters are not touched, no word is sent and ``rep_done`` is not
-pulsed, because the host ends its settings hold on ``win_abort`` itself. Note
-that an abort in the first sweeps of the next window therefore also cancels
-the report of the window that has just completed, because its solve still uses
-the held settings. After the last fit the solve runs to the end, about 240
-cycles, and ignores ``win_abort``. A host write needs at least 5 us, so the
-settings cannot change within that time.
+A window abort applies to the window being received. The solver therefore
+cancels its solve only for a ``win_abort`` that comes before the ``win_done``
+of that window, that is while the X fits run and before the Y windows
+arrive. The fits stop, the filters are not touched, no word is sent and
+``rep_done`` is not pulsed, because the host ends its settings hold on that
+abort itself. Once ``win_done`` has come the window is complete, and an abort
+belongs to the next window. The Y fits, the filters, the angles and the report
+then go on as usual with the held settings, which the host keeps until
+``rep_done``. For example, a wrong frame in sweep 2 of the next window costs
+that window its report and leaves the report of the window before it intact.
+
+A BIST run that starts between ``win_done`` and the Y windows stops the
+baseline unit's pass, so the Y windows never come. The solve then waits until
+the next X windows restart it, and that window gets no report and no
+``rep_done``.
 
 A solve takes far less than a window, so the next window's X windows never
 meet one in progress in normal use. If they do, the fits in progress are
@@ -318,8 +384,10 @@ nine cycles.
 
 The four fits run in the order tip X, ring X, tip Y, ring Y and end about
 970 cycles after the X windows, which is about 905 cycles after the Y windows.
-In the unit check the last ``rep_done`` came at most 1,134 cycles after
-``axis_done`` with ``axis_y = 1``. With the 64 cycles of the sample path this
+In a unit simulation of the solver against the model (20,000 windows with
+random settings, windows and abort times, every report word compared) the last
+``rep_done`` came at most 1,150 cycles after ``axis_done`` with
+``axis_y = 1``. With the 64 cycles of the sample path this
 is about 1,200 cycles after the window's last sample, against the
 specification's limit of 2,048.
 
@@ -359,12 +427,12 @@ Hardware
      - cells
    * - ``solver``
      - captures the header fields, sequences the fits, filters, angles and
-       report, cancels on ``win_abort``
-     - 11,094 in all
+       report, cancels on a ``win_abort`` before ``win_done``
+     - 11,068 in all
    * - ``fit_engine``
      - window registers for both electrodes and axes, normalization,
        accumulators, ALU, step and results
-     - 6,842
+     - 6,833
    * - ``multiplier`` (in the engine)
      - signed 16 x 16, radix-4 Booth rows and a carry-save tree, then the
        final adder in the second stage
@@ -392,8 +460,8 @@ The cell counts come from Yosys (``synth``, ``dfflibmap`` and ``abc`` with the
 slow-corner library) on each module and on the whole solver. The window
 registers are written through two clock gates on ``axis_done``, one per axis,
 and the engine's datapath runs on a gated clock that is enabled while it fits.
-With the project's synthesis settings the solver maps to 18,024 cells
-(230,000 um2), because delay mapping adds buffers and upsized cells. On that
+With the project's synthesis settings the solver maps to 17,979 cells
+(231,000 um2), because delay mapping adds buffers and upsized cells. On that
 netlist, with fanout repaired to 16 by OpenROAD and no placement, the worst
 setup slack at 7.5 ns and the slow corner is 1.85 ns after a 0.225 ns
 uncertainty.
