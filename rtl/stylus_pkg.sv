@@ -1,7 +1,7 @@
 package stylus_pkg;
 
   // demodulation bins, one accumulator macro each
-  localparam int NUM_BINS = 8;
+  localparam int NUM_BINS = 6;
 
   // panel
   localparam int LINES = 64;

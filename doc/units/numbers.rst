@@ -38,7 +38,12 @@ product is below 2^20, and 256 sweeps give less than 2^28 per line. The sums
 are kept in 32 bits.
 
 Area. The plan's estimate per unit is below. The first synthesis decides
-``NUM_BINS`` (6 to 10) so that the count comes nearest 32,000.
+``NUM_BINS`` (6 to 10) so that the count comes nearest 32,000. With eight bins
+the flow's synthesis (delay mapping, scan flops, synthesis buffers not
+counted) gave 70,751 cells, about 4,800 for each slice, so ``NUM_BINS`` is 6,
+the smallest accepted value. The estimates below were low mainly because
+every flop is a scan flop with a reset (about 64 um2 each) and the plan
+counted no synthesis buffering.
 
 .. list-table::
    :header-rows: 1
