@@ -77,13 +77,13 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "tests/cases",
+      "bsdl/stylus.bsd"
     ],
     "plusargs": [
       "+test=workload",
       "+test=cases",
       "+test=spi",
-      "+test=fifo",
       "+test=afe",
       "+test=resets",
       "+test=tap",

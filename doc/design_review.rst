@@ -153,7 +153,8 @@ Second review and later changes
      - serious
      - A functional-port phase after March C- writes and reads every word
        through the functional pins with address-dependent data.
-     - ``bist``, and a planted stuck address pin that the bench must catch
+     - ``bist``; the sign-off's planted fault (a stuck ``A_ADDR[3]`` on every
+       64x64 macro) must fail it
    * - 19
      - A slowly approaching pen is learned into the baselines.
      - serious

@@ -70,3 +70,5 @@ Units
 .. include:: units/floorplan.rst
 
 .. include:: units/model.rst
+
+.. include:: units/verification.rst

@@ -86,14 +86,17 @@ module afe_ctl (
   logic data_before;
   logic strobe_before;
   logic clock_before;
+  logic reset_seen = 1'b0;
 
+  // checked only after a reset, because a random start state is no launch
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       data_before <= 1'b0;
       strobe_before <= 1'b0;
       clock_before <= 1'b0;
+      reset_seen <= 1'b1;
     end else begin
-      assert ((afe_ctl_data == data_before && afe_ctl_strobe == strobe_before) || (clock_before && !afe_ctl_clk));
+      assert (!reset_seen || (afe_ctl_data == data_before && afe_ctl_strobe == strobe_before) || (clock_before && !afe_ctl_clk));
       data_before <= afe_ctl_data;
       strobe_before <= afe_ctl_strobe;
       clock_before <= afe_ctl_clk;

@@ -248,9 +248,13 @@ module stylus_core
   end
 
 `ifndef SYNTHESIS
-  // slices in step
+  // slices in step, once a reset has been seen
+  logic reset_seen = 1'b0;
+
   always @(posedge core_clk or negedge core_rst_n) begin
-    if (core_rst_n && !scan_mode) begin
+    if (!core_rst_n) begin
+      reset_seen <= 1'b1;
+    end else if (reset_seen && !scan_mode) begin
       assert (slice_mag_valid == '0 || slice_mag_valid == '1);
       assert (slice_mag_valid == '0 || slice_mag_line == {NUM_BINS{slice_mag_line[5:0]}});
     end

@@ -144,3 +144,8 @@ reason = "scan chains and lockup latches are stitched after global placement, an
 # Power from the sustained workload of the testbench
 [power]
 workload = "test=workload"
+
+# A stuck functional address pin that only the functional-port phase of BIST finds
+[[fault]]
+patch = "tests/faults/stuck_address.patch"
+fails = "bench:test=bist"

@@ -54,7 +54,9 @@ AFE receiver
 
 ``afe_data`` and ``afe_frame`` are captured on the rising edge of ``afe_clk``
 and written as one 14-bit word ``{resync, frame, data}`` into an 8-entry FIFO
-whose pointers cross in Gray code. The read side works on ``core_clk``.
+whose pointers cross in Gray code. The read side works on ``core_clk``. A captured word is written into the FIFO on the
+next ``afe_clk`` edge, so ``afe_clk`` must run for at least one edge after the
+last word of a stream.
 
 The write side has its own reset, ``afe_rst_n``, which must be asserted
 whenever the read side's ``core_rst_n`` is, so that the two pointers never
