@@ -1,0 +1,122 @@
+# Stylus position processor: model, bench, implementation flow and sign-off
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+export FLOW_BUILD ?= build/flow
+B := $(FLOW_BUILD)
+OPENROAD := openroad -no_init -exit
+SIGNOFF_CONFIG := signoff/stylus.toml
+
+json = $(shell python3 -c 'import json; d = json.load(open("design.json")); print(" ".join($(1)))')
+RTL := $(call json,d["files"])
+SDC := $(call json,d["flow"]["sdc"]) $(wildcard constraints/*.tcl)
+SETTINGS := flow/settings.tcl design.json
+
+.PHONY: all synth floorplan pads macros pdn global scan place check-constraints check-floorplan \
+  model check-model bench early ci signoff signoff-run clean FORCE
+
+all: place
+
+# Each stage reruns when the content of its inputs changes, not their dates
+define inputs
+$(B)/$(1).inputs: FORCE
+	@mkdir -p $(B)/logs
+	@(echo $(2); cat $(2)) | sha256sum > $$@.new
+	@cmp -s $$@.new $$@ || mv $$@.new $$@
+	@rm -f $$@.new
+endef
+
+$(eval $(call inputs,synth,$(RTL) $(SETTINGS) flow/synth.tcl flow/scan_flop_map.v))
+$(eval $(call inputs,floorplan,$(SETTINGS) flow/floorplan.tcl))
+$(eval $(call inputs,pads,$(SETTINGS) flow/pads.tcl))
+$(eval $(call inputs,macros,$(SETTINGS) flow/macros.tcl rtl/stylus_pkg.sv))
+$(eval $(call inputs,pdn,$(SETTINGS) flow/pdn.tcl))
+$(eval $(call inputs,global,$(SETTINGS) $(SDC) flow/place.tcl))
+$(eval $(call inputs,scan,$(SETTINGS) flow/scan.tcl))
+$(eval $(call inputs,place,$(SETTINGS) $(SDC) flow/detail.tcl))
+
+# Synthesis
+synth: $(B)/synth.v
+$(B)/synth.v: $(B)/synth.inputs
+	yosys -c flow/synth.tcl -l $(B)/logs/synth.log > /dev/null
+
+# Floorplan, pad ring, macros and power grid
+floorplan: $(B)/floorplan.odb
+$(B)/floorplan.odb: $(B)/synth.v $(B)/floorplan.inputs
+	$(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(B)/logs/floorplan.log
+
+pads: $(B)/pads.odb
+$(B)/pads.odb: $(B)/floorplan.odb $(B)/pads.inputs
+	$(OPENROAD) flow/pads.tcl 2>&1 | tee $(B)/logs/pads.log
+
+macros: $(B)/macros.odb
+$(B)/macros.odb: $(B)/pads.odb $(B)/macros.inputs
+	$(OPENROAD) flow/macros.tcl 2>&1 | tee $(B)/logs/macros.log
+
+pdn: $(B)/pdn.odb
+$(B)/pdn.odb: $(B)/macros.odb $(B)/pdn.inputs
+	$(OPENROAD) flow/pdn.tcl 2>&1 | tee $(B)/logs/pdn.log
+
+# Global placement, scan stitching and detailed placement
+global: $(B)/global.odb
+$(B)/global.odb: $(B)/pdn.odb $(B)/global.inputs
+	$(OPENROAD) flow/place.tcl 2>&1 | tee $(B)/logs/global.log
+
+scan: $(B)/scan.odb
+$(B)/scan.odb: $(B)/global.odb $(B)/scan.inputs
+	$(OPENROAD) flow/scan.tcl 2>&1 | tee $(B)/logs/scan.log
+
+place: $(B)/place.odb
+$(B)/place.odb: $(B)/scan.odb $(B)/place.inputs
+	$(OPENROAD) flow/detail.tcl 2>&1 | tee $(B)/logs/place.log
+
+# Checks of the placed design
+check-constraints: $(B)/place.odb
+	$(OPENROAD) flow/check_constraints.tcl 2>&1 | tee $(B)/logs/check_constraints.log
+
+check-floorplan: $(B)/place.odb
+	CHECK_DB=$(B)/place.odb $(OPENROAD) flow/check_floorplan.tcl 2>&1 | tee $(B)/logs/check_floorplan.log
+
+# Reference model and bench
+model:
+	python3 model/make_cases.py
+
+check-model:
+	python3 model/check_model.py
+
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+
+# Constraints and taps on the placed design
+early: $(B)/place.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(B)/place.odb
+
+# Steps that run even when an earlier one failed, with a count at the end
+define steps
+	@passed=0; failed=0; \
+	for step in $(1); do \
+	  echo "== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "== $$step FAILED"; fi; \
+	done; \
+	mkdir -p $(B); \
+	echo "$$passed passed, $$failed failed" | tee $(B)/$(2)_summary.txt; \
+	test $$failed -eq 0
+endef
+
+ci:
+	$(call steps,bench place check-constraints check-floorplan early,ci)
+
+# Every level from its sources to sign-off. The flow ends at placement for
+# now, so the checks on the routed database and the GDS fail.
+signoff-run:
+	signoff run $(SIGNOFF_CONFIG)
+
+signoff:
+	$(call steps,check-model bench place check-constraints check-floorplan early signoff-run,signoff)
+
+clean:
+	rm -rf $(B) build/signoff

@@ -1,0 +1,205 @@
+Floorplan
+---------
+
+The chip is one flat level in a rectangular die with a pad ring on all four
+sides. The core is L-shaped, because its south-east corner is left to the
+analog group's power-on reset and reference. The bin macros stand in two
+columns of facing pairs, each pair around a strip of logic that holds its two
+slices, and the rest of the logic fills the L around them in the order of the
+data flow. Coordinates below are in um. Core coordinates start at the core's
+south-west corner, die coordinates at the die's.
+
+Die and core
+~~~~~~~~~~~~
+
+Each side of the die gives 70 um to the seal ring, 70 um to the bond pads
+outside the pad cells, 180 um to the pad cells and 40 um to the core ring,
+360 um in all. With a core of 1,800 x 1,700 um this makes the die 2,520 x
+2,420 um. The core rows are 3.78 um high and start on the row grid, so the core
+is exactly 1,800 x 1,693.44 um (448 rows), from (360, 362.88) to
+(2,160, 2,056.32) in die coordinates. Its south and north margins are thus 2.9
+and 3.7 um wider than the other two.
+
+The notch is the core's south-east corner, 740 x 691.74 um (183 rows), from
+(1,060, 0) to (1,800, 691.74) in core coordinates. That is 16.8% of the core's
+box, close to the sixth that the specification asks for. It carries no rows
+and has a placement blockage and an obstruction on every metal from Metal1 to
+TopMetal2, so no cell, signal wire or power strap enters it. The obstruction
+stops 1 um short of the notch's north and west edges, because flush with the
+row edge it cut the Metal1 rail of the first row above the notch.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - size
+     - area (um2)
+   * - die
+     - 2,520 x 2,420
+     - 6,098,400
+   * - core box
+     - 1,800 x 1,693.44
+     - 3,048,192
+   * - notch
+     - 740 x 691.74
+     - 511,888
+   * - L-shaped core
+     -
+     - 2,536,304
+
+Utilization is the area of the standard cells and the macros over the L-shaped
+core. The target at RTL freeze is 52%, which leaves 1,318,878 um2. With
+``NUM_BINS`` at 6 the eight macros take 402,912 um2 of it, so the logic may take
+about 916,000 um2. The first synthesis at 6 bins gives 60,236 cells with
+930,872 um2 after its buffers are removed, which is 52.6% at the floorplan.
+Repair buffers and the scan chains' lockup latches add about 2 points by the end
+of placement. The placed-design check holds the figure within 3 points of the
+target.
+
+Pad ring
+~~~~~~~~
+
+The pad rows between the corner cells are 1,880 um long on the north and south
+sides and 1,780 um on the west and east sides. The pads of a side stand at
+equal pitch, in the order below, so every pad has I/O filler on both sides and
+no supply pad abuts another pad or a corner (some of the kit's supply pads
+break its rules where they abut). South and north run from west to east, west
+and east from south to north.
+
+.. list-table::
+   :header-rows: 1
+
+   * - side
+     - sites
+     - pitch (um)
+     - order
+   * - west
+     - 19
+     - 93.7
+     - VDD, VSS, ``afe_data[0]`` to ``[5]``, ``afe_frame``, ``afe_clk``,
+       ``afe_data[6]`` to ``[11]``, ``afe_ctl_clk``, ``afe_ctl_data``,
+       ``afe_ctl_strobe``
+   * - north
+     - 15
+     - 125.3
+     - VDD, VSS, ``gpio[0]``, ``gpio[1]``, IOVDD, ``spi_sck``, ``spi_cs_n``,
+       ``spi_mosi``, ``spi_miso``, ``host_irq``, IOVSS, ``gpio[2]``,
+       ``gpio[3]``, VDD, VSS
+   * - east
+     - 12
+     - 148.3
+     - IOVSS, IOVDD, VSS, VDD, ``rst_n``, ``core_clk``, ``test_mode``,
+       ``trst_n``, ``tck``, ``tms``, ``tdi``, ``tdo``
+   * - south
+     - 10
+     - 188.0
+     - VDD, VSS, VDD, VSS, IOVDD, IOVSS, IOVDD, IOVSS, two empty sites
+
+The AFE bus sits around ``afe_clk``, whose pad centre is at 850 in core
+coordinates, next to the AFE receiver at the west edge. The five pads from
+the south end of the east side face the notch, so they carry the I/O supplies,
+one core pair and ``rst_n``, whose wire must reach the core above the notch
+through the ring margin. ``core_clk`` is the first east pad above the notch. The two
+empty sites at the east end of the south side face the notch and are kept for
+the analog group. Every pad cell has a 70 um bond pad on its outer edge.
+
+Macros
+~~~~~~
+
+All signal pins of the kit's SRAMs lie on Metal2 along one long edge, and
+Metal1 to Metal4 are blocked over the macro, so a macro is placed in R0 (pins
+down) or MX (pins up) and never turned. The 64x64 macro is 784.48 x 64.36 um
+and the 256x32 macro 416.64 x 118.78 um.
+
+A pair of bin macros faces one strip, the lower macro in MX and the upper one
+in R0, so both rows of pins open into the strip between them. The strip holds
+the logic of its two slices at about 65% local density, with a 20 um keep-out
+along each macro. The first synthesis gives about 67,700 um2 of cells a slice,
+so the two slices need 2 x 67,700 / 0.65 / 784.5 = 265 um of rows, and the
+strip is 300 um high (260 um of rows and two keep-outs). Two pairs stand back
+to back with a 1.28 um gap, so a column of two pairs is
+4 x 64.36 + 2 x 300 + 1.28 = 858.7 um high and a single pair 428.7 um.
+
+``NUM_BINS`` is 6, so the south-west column holds bins 0 to 3 and the
+north-east column one pair, bins 4 and 5. The flow fills the south-west column
+first, four macros at most, and counts the bin macros against ``NUM_BINS``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - origin (core coordinates)
+     - orientation
+   * - bins 0 and 1
+     - (60, 0) and (60, 364.36)
+     - MX, R0
+   * - bins 2 and 3
+     - (60, 430) and (60, 794.36)
+     - MX, R0
+   * - bins 4 and 5
+     - (915, 700) and (915, 1,064.36)
+     - MX, R0
+   * - baseline SRAM
+     - (60, 865)
+     - MX
+   * - report FIFO SRAM
+     - (700, 1,565)
+     - R0
+
+The south-west column leaves a 60 um channel to the west pads. The north-east
+column stands on top of the notch, 8 um above it, and ends 100 um short of the
+east edge for the wires of the east pads. The two columns do not overlap in x
+(845 against 915), so the ends of all three strips meet at the elbow, where the
+magnitudes leave the slices. The baseline SRAM lies on the back of bin 3 with
+its pins up, towards the baseline logic at the elbow. The report FIFO sits in
+the north band under the SPI pads with its pins down, towards the host logic.
+The rest of the logic is placed by the tools in the free L: the AFE receiver
+along the west edge, the baseline unit above the south-west column, the solver
+and the host in the north and the TAP and BIST controller next to the east
+pads. Every macro has a 20 um keep-out in which no row is left.
+
+Power grid
+~~~~~~~~~~
+
+The core ring is on TopMetal2 (north and south) and TopMetal1 (west and east),
+10 um wide with 5 um between VDD and VSS, starting 4 um outside the core. It
+thus takes 29 of the 40 um between the core and the pad cells. The ring is tied to
+the core supply rails that run through the pad ring at every pad cell, and so
+to the core supply pads.
+
+Inside the core the grid has Metal1 rails on every row (0.44 um), TopMetal1
+straps running north and TopMetal2 straps running east. Each strap is a VDD and
+VSS pair of 6 um lines every 120 um, 4 um apart on TopMetal1 and 5 um apart on
+TopMetal2. The rails reach TopMetal1 through via stacks of two cuts at each
+crossing. Stacks as wide as the strap would block every Metal2 and Metal4 track
+under it, which is 10% of the vertical routing. Over each SRAM, Metal5 stripes
+2 um wide and 8 um apart alternate VDD and VSS. They cross the macro's Metal4
+pins (VDD! in its lower 38.8 um, VDDARRAY! in its upper 18.9 um, VSS! over the
+full height) and go up to the TopMetal1 straps. VDDARRAY! is tied to VDD.
+The grid's static drop has not been analysed yet, so the specification's 1.6%
+at the heavier workload is still open.
+
+TopMetal2 lines over 5 um wide must keep 5 um from any line that runs beside
+them for more than 50 um (the kit's TM2.bR). The ring and each strap pair keep
+exactly 5 um, and neighbouring pairs are 103 um apart. The straps stop at the
+notch's obstruction and connect to the ring elsewhere. Signals use Metal1 to
+Metal5 only.
+
+Scan chains
+~~~~~~~~~~~
+
+The six scan chains are stitched after global placement. The flops of
+``afe_clk`` and of ``core_clk`` are each put in order along 60 um bands that
+run across the core alternately west to east and back. Every chain gets an
+equal share of the ``afe_clk`` flops first and then ``core_clk`` flops, so that
+the lengths differ by one flop at most. Chain k runs from the pad of
+``afe_data[k]`` to the scan-out mux of its pad. Its first flops sit in the AFE
+receiver next to the scan input pads, so the path from a scan input is timed
+like the AFE bus in the functional mode. A lockup latch, open while
+``afe_clk`` is low, sits where the chain changes to ``core_clk``. No chain ends
+on the first stage of a synchronizer. The flops of the TAP and the boundary
+register stay off the chains and have their scan pins tied low.
+
+The scan enable and the scan mode are constant in every mode's constraints, so
+the electrical repair after placement lifts the case analysis. Otherwise
+``scan_en`` would stay a single net with one pin on every flop.

@@ -1,0 +1,37 @@
+# Timing-driven global placement with the functional constraints
+source flow/settings.tcl
+set_thread_count $threads
+
+read_lef $tech_lef
+foreach lef $lef_files {
+  read_lef $lef
+}
+foreach lib $slow_libs {
+  read_liberty $lib
+}
+read_db $build_dir/pdn.odb
+
+package require json
+set handle [open design.json]
+set sdc_files [dict get [json::json2dict [read $handle]] flow sdc]
+close $handle
+
+# Constraints. A warning while they are read means that one of them matches
+# nothing, so it stops the run.
+utl::teeStringBegin
+foreach sdc $sdc_files {
+  read_sdc $sdc
+}
+set sdc_log [utl::teeStringEnd]
+if {[regexp {\[(WARNING|ERROR) STA-\d+\]} $sdc_log]} {
+  error "place: the constraints have warnings"
+}
+
+source $platform_dir/setRC.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $dont_use_cells
+
+# Global placement
+global_placement -timing_driven -routability_driven -density $place_density
+global_connect
+write_db $build_dir/global.odb

@@ -1,0 +1,130 @@
+# Flow settings for the stylus chip, by stage
+
+# Run
+set design stylus
+set build_dir [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build/flow"}]
+set report_dir $build_dir/reports
+set threads 8
+file mkdir $report_dir
+
+# Kit
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set bin_sram RM_IHPSG13_1P_64x64_c2_bm_bist
+set fifo_sram RM_IHPSG13_1P_256x32_c2_bm_bist
+
+set tech_lef $platform_dir/lef/sg13g2_tech.lef
+set lef_files [list \
+  $platform_dir/lef/sg13g2_stdcell.lef \
+  $platform_dir/lef/sg13g2_io.lef \
+  $platform_dir/lef/bondpad_70x70.lef \
+  $sram_dir/lef/$bin_sram.lef \
+  $sram_dir/lef/$fifo_sram.lef]
+
+set slow_libs [list \
+  $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $platform_dir/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+  $sram_dir/lib/${bin_sram}_slow_1p08V_125C.lib \
+  $sram_dir/lib/${fifo_sram}_slow_1p08V_125C.lib]
+set fast_libs [list \
+  $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $platform_dir/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
+  $sram_dir/lib/${bin_sram}_fast_1p32V_m55C.lib \
+  $sram_dir/lib/${fifo_sram}_fast_1p32V_m55C.lib]
+
+# Synthesis
+set clock_period_ps 7500
+set dont_use_cells {
+  sg13g2_IOPad*
+  sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold
+  sg13g2_dfrbp_2 sg13g2_antennanp sg13g2_decap_* sg13g2_fill_*
+}
+set tie_high {sg13g2_tiehi L_HI}
+set tie_low {sg13g2_tielo L_LO}
+set min_buffer {sg13g2_buf_1 A X}
+
+# ABC maps for delay with this script. Its default one gives slow logic on
+# this kit, about a nanosecond short at this clock.
+set abc_script "+strash;dch;map -B 0.9;topo;stime -c;buffer -c;upsize -c;dnsize -c"
+
+# Floorplan, die coordinates in um
+set die_area {0 0 2520 2420}
+set core_area {360 362.88 2160 2056.32}
+set site CoreSite
+
+# The analog group's corner, blocked for cells, wires and straps
+set notch {1420 362.88 2160 1054.62}
+set notch_metal_inset 1.0
+
+set units {
+  afe_rx u_afe_rx
+  baseline u_baseline
+  solver u_solver
+  host u_host
+  bist u_bist
+}
+set target_utilization 52.0
+set utilization_tolerance 3.0
+
+# Pad ring: sides in placement order (south and north west to east, east and
+# west south to north). A port name stands for its pad, a supply name for the
+# next unused supply pad of that kind, and "-" for an empty site.
+set io_sealring 70
+set io_bondpad 70
+set io_length 180
+set pad_sides {
+  south {VDD VSS VDD VSS IOVDD IOVSS IOVDD IOVSS - -}
+  east  {IOVSS IOVDD VSS VDD rst_n core_clk test_mode trst_n tck tms tdi tdo}
+  north {VDD VSS gpio[0] gpio[1] IOVDD spi_sck spi_cs_n spi_mosi spi_miso host_irq IOVSS gpio[2] gpio[3] VDD VSS}
+  west  {VDD VSS afe_data[0] afe_data[1] afe_data[2] afe_data[3] afe_data[4] afe_data[5]
+         afe_frame afe_clk afe_data[6] afe_data[7] afe_data[8] afe_data[9] afe_data[10] afe_data[11]
+         afe_ctl_clk afe_ctl_data afe_ctl_strobe}
+}
+set supply_pad_masters {
+  VDD sg13g2_IOPadVdd VSS sg13g2_IOPadVss
+  IOVDD sg13g2_IOPadIOVdd IOVSS sg13g2_IOPadIOVss
+}
+set io_fillers {
+  sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000
+  sg13g2_Filler1000 sg13g2_Filler400 sg13g2_Filler200
+}
+
+# Macros, core coordinates in um (origin at the core's south-west corner).
+# Each bin column holds two pairs at most and is filled in bin order.
+set bin_columns {
+  {60 0}
+  {915 700}
+}
+set bin_strip_height 300.0
+# The gap between two pairs puts them 430 um apart
+set bin_pair_gap 1.28
+set baseline_sram_origin {60 865}
+set fifo_sram_origin {700 1565}
+set macro_halo 20.0
+
+# Power grid
+set ring_width 10.0
+set ring_spacing 5.0
+set ring_offset 4.0
+set strap_tm1 {width 6.0 spacing 4.0 pitch 120.0 offset 30.0}
+set strap_tm2 {width 6.0 spacing 5.0 pitch 120.0 offset 30.0}
+set macro_m5 {width 2.0 pitch 16.0 offset 4.0}
+
+# Placement. The layer adjustments apply to the congestion estimate after
+# detailed placement, not to the placer.
+set signal_layers Metal2-Metal5
+set clock_layers Metal2-Metal5
+set place_density 0.62
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+
+# Scan: chain k runs from the pad of scan input k to scan tail k, the tie
+# cell that the RTL leaves on its scan-out mux
+set scan_inputs {afe_data[0] afe_data[1] afe_data[2] afe_data[3] afe_data[4] afe_data[5]}
+set scan_tails {u_scan_tail_0 u_scan_tail_1 u_scan_tail_2 u_scan_tail_3 u_scan_tail_4 u_scan_tail_5}
+set scan_enable_net scan_en
+set scan_clocks {core_clk afe_clk}
+set scan_flops {sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2 sg13g2_sdfrbp_1 sg13g2_sdfrbp_2}
+set lockup_latch sg13g2_dllrq_1
+set synchronizer_first_stages {*/meta_reg* */stage1_reg*}
+set scan_band 60.0
+set scan_balance_pct 2.0
