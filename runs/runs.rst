@@ -1,0 +1,46 @@
+Runs
+====
+
+Each row is one run of the flow on the full chip. Stage is the last stage
+reached. Slack is setup at the slow corner with the func constraints, before
+any clock tree (ideal clocks), so hold is not yet judged. Area is standard-cell
+area without the macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage
+     - WNS (ns)
+     - TNS (ns)
+     - hold
+     - overflow
+     - DRC
+     - cells
+     - cell area (um2)
+     - utilization
+   * - r01
+     - working tree of ca01235, NUM_BINS 8
+     - detailed placement
+     - -3.777
+     - -3.981
+     - not run
+     - 0
+     - not run
+     - 70,751
+     - 1,082,128
+     - 62.5%
+   * - r02
+     - c6cb82b
+     - detailed placement
+     - -2.082
+     - -2.082
+     - not run
+     - 0
+     - not run
+     - 60,236
+     - 930,872
+     - 52.6%
+
+Records: ``r01_eight_bins.rst``, ``r02_six_bins.rst``.
