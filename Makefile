@@ -88,11 +88,11 @@ check-model:
 	python3 model/check_model.py
 
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/bench
 
 # Constraints and taps on the placed design
 early: $(B)/place.odb
-	signoff run $(SIGNOFF_CONFIG) --early $(B)/place.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(B)/place.odb -j 8 --out build/signoff/early
 
 # Steps that run even when an earlier one failed, with a count at the end
 define steps
@@ -108,7 +108,7 @@ define steps
 endef
 
 ci:
-	$(call steps,bench place check-constraints check-floorplan early,ci)
+	$(call steps,check-model bench place check-constraints check-floorplan early,ci)
 
 # Every level from its sources to sign-off. The flow ends at placement for
 # now, so the checks on the routed database and the GDS fail.
