@@ -90,11 +90,17 @@ falling edge, and it is valid 40 ns after that edge. Bits go most significant
 first. A frame starts with ``spi_cs_n`` falling and carries an 8-bit command
 (bit 7 set for a write, bits 6:0 the address) and then 32 data bits.
 
-A write takes effect when its 32nd data bit has been sampled. A frame that ends
-early writes nothing. A read copies the register when the 8th command bit has
+Each phase of ``spi_sck`` lasts at least 40 ns. A write takes effect when its
+32nd data bit has been sampled, and later bits of the frame are ignored. A frame
+that ends early writes nothing. After ``rst_n`` rises the chip must see
+``spi_cs_n`` high before a frame starts, so a frame that was already running
+when reset ended is ignored as a whole. A read copies the register when the 8th command bit has
 been sampled and shifts it out from the next falling edge. While ``spi_cs_n``
 stays low after the first 32 data bits, a read goes on with the same address, so
-a burst of reads of ``REPORT_DATA`` empties the report FIFO word by word.
+a burst of reads of ``REPORT_DATA`` empties the report FIFO word by word. A
+word is popped at the rising edge of its first bit, so a frame that ends right
+after a whole word loses nothing and a frame that ends right after the command
+pops nothing.
 
 Registers
 ---------

@@ -19,8 +19,9 @@ address is ignored. Every register takes its reset value while ``rst_n`` is low.
      - ``STATUS``
      - RO
      - 0
-     - 0 running, 1 baselines learned, 2 BIST active, 3 trim write pending,
-       15:8 reports held in the FIFO (0 to 32)
+     - 0 running (set by the first sample of a window, cleared by a window
+       abort), 1 baselines learned, 2 BIST active, 3 trim write pending,
+       15:8 reports held in the FIFO (``REPORT_LEVEL`` / 8, rounded down)
    * - 0x02
      - ``IRQ_STATUS``
      - RW1C
@@ -157,7 +158,10 @@ Requests that meet:
        BIST runs
      - waits in a 2-entry queue and is written when the SRAM is free
        (``STATUS`` bit 3 is set meanwhile)
-   * - report due with fewer than 8 words free
+   * - a third ``TRIM`` write while two wait (only possible during BIST,
+       which lasts far longer than two SPI frames)
+     - dropped
+   * - report due with fewer than 8 words free, or while BIST runs
      - dropped, counted, flagged
    * - ``REPORT_DATA`` read in the cycle the writer uses the SRAM
      - the read is served from the fetched head word; the fetch of the next
