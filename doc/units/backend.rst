@@ -1,0 +1,280 @@
+Back end
+--------
+
+The back end takes the globally placed chip to a routed layout with seal ring
+and fill. The scan chains are stitched first, because their order follows the
+placement, and the flow's detailed placement then legalizes the new cells.
+After that come the clock trees, global and detailed routing, and the
+finishing stage that writes the database, the netlist and the GDS. Every stage
+reads the checkpoint of the one before and writes its own, so a change is
+rerun from the stage that it touches.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - reads
+     - writes
+   * - scan chains
+     - ``global.odb``
+     - ``scan.odb``, ``reports/scan_chains.txt``, ``reports/scan_order.txt``
+   * - clock trees
+     - ``place.odb``
+     - ``cts.odb``
+   * - global route
+     - ``cts.odb``
+     - ``groute.odb``
+   * - detailed route
+     - ``groute.odb``
+     - ``route.odb``
+   * - finishing
+     - ``route.odb``
+     - ``final.odb``, ``final.def``, ``final.v``, ``final.gds``
+   * - ECO
+     - ``route.odb`` of the frozen design
+     - ``eco.odb``, then the finishing stage's files, in a folder of its own
+
+Scan chains
+~~~~~~~~~~~
+
+Synthesis maps every flop to ``sg13g2_sdfrbpq_1`` and leaves ``SCE`` and
+``SCD`` open. The stitch script finds each scan flop's clock by tracing its
+``CLK`` pin back through buffers, clock gates and the clock pad to a port. The
+flops of ``core_clk`` and ``afe_clk`` go on the chains, and the 145 flops of
+``tck`` (TAP and boundary register) stay off them with ``SCE`` and ``SCD`` on a
+tie-low cell of their own. A flop on any other clock, or on a falling edge of a
+scan clock, stops the script, since the chains have no rule for it.
+
+With 8,305 flops on six chains, each chain holds 1,384 or 1,385 flops, so the
+lengths differ by one flop, 0.07% against the specification's 2%. One load of
+the chains at the 25 MHz shift clock takes 1,385 x 40 ns = 55.4 us.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - scan in
+     - scan out
+     - flops
+     - ``afe_clk`` flops at the head
+   * - 0
+     - ``afe_data[0]``
+     - ``afe_ctl_clk``
+     - 1,384
+     - 23
+   * - 1
+     - ``afe_data[1]``
+     - ``afe_ctl_data``
+     - 1,384
+     - 24
+   * - 2
+     - ``afe_data[2]``
+     - ``afe_ctl_strobe``
+     - 1,384
+     - 24
+   * - 3
+     - ``afe_data[3]``
+     - ``spi_miso``
+     - 1,384
+     - 25
+   * - 4
+     - ``afe_data[4]``
+     - ``host_irq``
+     - 1,384
+     - 23
+   * - 5
+     - ``afe_data[5]``
+     - ``gpio[0]``
+     - 1,385
+     - 24
+
+The order follows the placement. The flops of each clock are sorted along
+60 um bands across the core, west to east and back in turn, and each clock's
+list is cut into six equal parts. Chain k takes the k-th part of the
+``afe_clk`` flops and then the k-th part of the ``core_clk`` flops, sized so
+that the totals come out equal. Every chain therefore starts in the AFE
+receiver next to the west pads and changes clock exactly once.
+
+We start every chain on an ``afe_clk`` flop for timing reasons. The scan
+inputs are ``afe_data`` pins, and in the functional modes they arrive 11.5 ns
+after the ``afe_clk`` edge. The kit's scan flop checks ``SCD`` whatever ``SCE``
+holds, so a ``core_clk`` flop at the head would make that input a crossing
+into ``core_clk``, which the 7.5 ns bound cannot meet (the first stitch missed
+it by 6.7 ns). On an ``afe_clk`` flop the path is timed like the AFE bus
+itself.
+
+Where a chain changes clock, a lockup latch (``sg13g2_dllrq_1``) follows the
+last ``afe_clk`` flop. It is clocked by that flop's clock net and is open while
+the clock is low, so the first ``core_clk`` flop sees the bit half a shift
+period (20 ns) after it was launched, whatever the skew between the two
+trees. ``RESET_B`` is held high by a tie cell. The latch adds no shift cycle.
+
+The first stage of a synchronizer (``meta_reg`` of ``sync_2ff``,
+``stage1_reg`` of ``reset_sync``) is always followed on its chain by its own
+second stage, so its output still reaches one flop only, and it never ends a
+chain. Each chain's last flop drives the scan-out mux in place of the tie cell
+``u_scan_tail_<i>``, which the script removes. Every scan flop's ``SCE`` and
+every clock gate's ``SCE`` is on ``scan_en`` (``scan_mode`` AND the
+``afe_frame`` pad), and the script stops if a clock gate is not. The
+functional case analysis makes ``scan_en`` a constant, so the placement and
+clock-tree repair lift it for their electrical repair, and the net ends up
+behind a buffer tree instead of driving 8,300 pins.
+
+``reports/scan_chains.txt`` gives each chain's length, lockup latches and the
+wire between its flops (about 33 mm a chain, estimated from placement).
+``reports/scan_order.txt`` lists every chain in shift order.
+
+Scan shift simulation
+~~~~~~~~~~~~~~~~~~~~~
+
+``tests/scan/run.sh`` flushes a pattern through every chain of the final
+netlist. The cells are simulated by Verilator from their Liberty functions,
+converted by Yosys. The clock gate's Liberty describes it by a statetable,
+which Yosys skips, so its model sits next to the bench. The bench resets the
+TAP, loads SCAN (0100), raises ``test_mode`` and ``rst_n``, holds
+``afe_frame`` high and pulses ``core_clk`` and ``afe_clk`` together at 40 ns.
+It drives a random bit into every scan input in each cycle for three times the
+longest chain, samples the six scan outputs just before each edge, and looks
+for the delay at which each output repeats its input over the second half of
+the run. That delay is the chain's length.
+
+The script fails unless each chain carries the pattern at exactly the length
+that the stitch script reported and the six lengths lie within 2% of each
+other. A missing tool, netlist or report, a build error and a time-out fail
+too. On a netlist with one ``SCD`` tied low in chain 2 and one flop bypassed in
+chain 4 it reported chain 2 as broken and chain 4 as 1,364 flops against
+1,365, and failed.
+
+Clock trees
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - sinks
+     - notes
+   * - ``core_clk``
+     - about 8,160 flops, 10 SRAM clock nets, the clock gates
+     - one tree from the east pad, every gate and SRAM on it
+   * - ``afe_clk``
+     - 149 flops, 8 clock gates
+     - AFE receiver at the west edge
+   * - ``tck``
+     - 145 flops
+     - TAP and boundary register, around three sides of the ring
+
+Every buffer of the kit has a fanout limit of 8, the tree's own included, so
+the leaf clusters hold 8 sinks at most (60 um across), and the trunks get a
+buffer every 100 um. The tree uses ``sg13g2_buf_4``, ``_8`` and ``_16``, with
+``sg13g2_buf_16`` at the root.
+
+The tree builder hangs every clock gate at the same depth of the tree and then
+builds the tree below each gate on its own. A gate whose registers spread over
+the die therefore clocks them late: the magnitude-bus gate in ``stylus_core``
+reaches 150 registers over 1.7 x 1.1 mm, and its registers came 1.0 ns after
+the ungated ones. Before the tree is built we split every gate whose registers
+span more than 500 um (half perimeter) by halving its registers along the
+longer side until each part fits, and give each part its own copy of the gate
+at the part's centre. On one placement the registers of ``core_clk`` arrived
+between 2.47 and 3.71 ns at the slow corner without the copies and between
+2.51 and 2.96 ns with them, and hold repair needed 437 buffers instead of
+1,261. The first pass made 90 copies.
+
+The tree builder also leaves out the buffers of short H-tree branches, so the
+root of a compact gated tree can drive 16 buffers. The script splits such
+loads into groups of 8 behind copies of the driving buffer, and it stops if
+any signal or clock net still has more than 8 loads after repair.
+
+The SRAM clock pins hang at the clock gates' depth and arrive about 0.55 ns
+before the mean of the registers. We leave that offset, because it goes to the
+read path, the tightest one at the macros: 7.5 ns less 0.225 ns of
+uncertainty leaves 7.28 ns, of which ``A_DOUT`` takes 5.47 ns at the slow
+corner, the scan-mode mux in the wrapper 0.6 ns and the read register's setup
+0.88 ns, so a balanced clock would leave 0.3 ns.
+
+After the tree the constraints are read again with ``clock_tree_built`` set.
+Timing is repaired at the slow and the fast corner together, with 0.1 ns of
+setup margin and 0.05 ns of hold margin. The functional mode checks every
+``SCD`` pin, so the shift paths get their hold repair in the same pass.
+
+Routing
+~~~~~~~
+
+Signals and clocks are routed on Metal2 to Metal5, with Metal1 for pin access
+only. The tracks are 0.48 um apart on the vertical layers (Metal2, Metal4) and
+0.42 um on the horizontal ones (Metal3, Metal5), on the cells' grid. The global
+router keeps 35% of Metal2, 50% of Metal3 and 85% of Metal4 and Metal5, since
+Metal2 carries the pins and the short wires and the detailed router is slowest
+there. Over the SRAMs only Metal5 is free, between the grid's 2 um stripes.
+
+The global step stops on any overflow, and writes ``groute_failed.odb`` with
+the congestion report for diagnosis. It also stops when setup after global
+routing is worse than -1.0 ns, since that much comes from placement and not
+from sizing. Otherwise it repairs design rules and timing with the global
+routes' parasitics, inserts antenna diodes (``sg13g2_antennanp``) with a 10%
+margin on the ratio, and writes ``groute.odb``. Detailed routing starts only
+from a database that holds global routes and has setup better than -0.3 ns,
+since global-route parasitics read about half a nanosecond worse than the
+extracted ones. Antennas left by the detailed router get diodes and another
+routing pass, three rounds at most.
+
+Finishing
+~~~~~~~~~
+
+The rows are filled with ``sg13g2_fill_8``, ``_4``, ``_2`` and ``_1``. The
+kit's decap cells break M1.b beside routed wires, so none are used.
+
+The kit's density rules apply to the whole die, including the pad ring, the
+band outside it and the notch:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - whole die
+     - any 800 x 800 um window
+   * - Activ
+     - 35% to 55%
+     - 25% to 65%
+   * - GatPoly
+     - at least 15%
+     -
+   * - Metal1 to Metal5
+     - 35% to 60%
+     - 25% to 75%
+
+Metal fill on Metal1 to TopMetal2 is placed in the database by
+``density_fill`` with the platform's rules, so the GDS and the database agree.
+The notch's obstructions are removed first, because the windows over the notch
+need fill too. The fill there is a placeholder that the analog group replaces
+with its own block. The seal ring exists in the GDS only and ends 36.4 um
+inside the die's edge, so a 40 um band along the edge is kept clear of fill.
+
+The database cannot hold Activ and GatPoly, so their fill is added to the GDS
+by ``flow/finish_fill.drc`` in KLayout, with the kit's fill patterns (3.4 um
+Activ squares on a 5 um pitch, 5 x 1.4 um GatPoly bars). Sizing every cell's
+own Activ, GatPoly and contacts for the keep-out takes most of a run on a die
+this size, so the keep-out is each cell's box grown by 1.5 um, which covers the
+largest distance of the kit's fill rules. On the first pass about 1.6 mm2 of
+the die lay outside the cells, and the fill put 0.69 mm2 of Activ and
+0.42 mm2 of GatPoly there.
+
+The GDS is streamed by KLayout from the final DEF with the cells' GDS from
+the platform and the SRAMs' from the kit. The seal ring is the kit's cell
+(``sealring.py``) over the full die of 2,520 x 2,420 um, placed in the top cell.
+The final netlist leaves out the cells without a function (fillers, corners,
+I/O fillers, bond pads).
+
+ECO
+~~~
+
+An ECO starts from ``route.odb`` of the frozen design, which make rebuilds
+unchanged, and runs in ``build/eco/<name>``. ``make eco ECO=<name>`` sources
+``eco/<name>/edits.tcl`` if there is one, a plain script of database edits,
+and then repairs setup and hold on extracted parasitics. Only new and resized
+cells move: the others are locked while the placer legalizes. Every net whose
+pins changed or whose cells moved loses its wires and is routed again, and the
+antenna rounds follow as in routing. The finishing stage then writes the ECO's
+own final files, which its sign-off configuration reads together with the
+frozen design's database as the start of its ``[frozen]`` checks.
