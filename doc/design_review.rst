@@ -45,7 +45,7 @@ First review
      - serious
      - A line is tracked only when the last completed window had no pen and
        both corrected values are below the threshold.
-     - ``cases`` (landing, approach)
+     - ``afe`` (the session's landing), ``cases`` (approach)
    * - 4
      - With the sample accepted at the read slot, the products are not ready
        for the add.
@@ -95,7 +95,7 @@ First review
      - minor
      - Settings are held from the start of the last sweep until the report
        is written.
-     - ``spi`` (settings written in every phase)
+     - ``afe`` (settings written in every phase of the session)
    * - 12
      - ``afe_clk`` stops mid-window and the sums after the gap are rotated.
      - minor
@@ -132,7 +132,8 @@ Second review and later changes
      - A line that stays above the threshold without a pen for 15 windows
        is learned again; an aborted window writes no baseline;
        ``CONTROL.relearn`` learns all lines at once.
-     - ``cases`` (hop)
+     - ``afe`` (the session's carrier hop); the 15-window relearn itself
+       was run only in a scratch unit bench of the sample path
    * - 16
      - A wrong frame in the last sweep leaves the solver and the settings
        hold without a defined end.
@@ -146,7 +147,7 @@ Second review and later changes
      - serious
      - A write waits only while the last sweep's pass uses the baseline SRAM
        (about 140 cycles), in a 2-entry queue.
-     - ``spi`` (trim writes during the last sweep)
+     - ``afe`` (trim writes during the last sweep)
    * - 18
      - BIST uses only the macros' BIST ports, so a stuck functional address
        or enable pin passes production test.
@@ -180,5 +181,5 @@ Second review and later changes
      - Latency about 1,200 cycles against 2,048; an abort before the
        window's ``win_done`` returns the engine to idle; a later abort
        leaves the solve to finish.
-     - ``workload`` (``report_latency_cycles``), ``afe`` (abort in the last
-       sweep)
+     - ``workload`` (``report_latency_cycles``), ``afe`` (an overflow during
+       the previous window's solve, whose report must still be written)

@@ -7,7 +7,7 @@ import subprocess
 import sys
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
-FILES = ["afe.hex", "regs.hex", "reports.hex", "case.txt"]
+FILES = ["afe.hex", "regs.hex", "reports.hex", "noise.hex", "events.hex", "case.txt"]
 
 
 def main():

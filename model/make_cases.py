@@ -1,7 +1,10 @@
 """Writes the test cases in tests/cases from the panel model and the chain model."""
 
 import argparse
+import math
 import pathlib
+
+import numpy as np
 
 import chain
 import panel
@@ -13,19 +16,15 @@ CONTACT = 1.5
 TIP_FREQ = chain.default_freq(0)
 RING_FREQ = chain.default_freq(1)
 
+# kinds of testbench events in events.hex
+EVENT_WRITE = 1
+EVENT_SKIP = 2
+EVENT_SPAN = 3
+
 
 def keys(*frames):
     """Key frames with times in windows."""
     return panel.Motion([(w * WINDOW_TIME, *pose) for w, *pose in frames])
-
-
-def held_poses(*poses):
-    """Holds the pen still at one pose per window and moves it between two samples at each window boundary."""
-    frames = []
-    for w, pose in enumerate(poses):
-        frames.append((w, *pose))
-        frames.append((w + 1 - 1e-6, *pose))
-    return keys(*frames)
 
 
 def case_short():
@@ -60,57 +59,6 @@ def case_workload():
     }
 
 
-def case_no_pen():
-    return {
-        "text": "No pen in range.",
-        "seed": 13,
-        "windows": 2,
-        "motion": keys((0.0, 16.0, 16.0, FAR, 0, 0)),
-    }
-
-
-def case_edge():
-    motion = held_poses(
-        (16.0, 16.0, FAR, 0, 0),
-        (0.2, 30.8, CONTACT, 35, 315),
-        (30.8, 0.3, CONTACT, 35, 135),
-        (-0.4, 31.3, CONTACT, 40, 135),
-        (15.6, 16.4, CONTACT, 20, 60),
-    )
-    settings = [
-        (chain.THRESH_MIN, 0x180),
-        (chain.THRESH_MUL, 0x50),
-        (chain.CONTACT_LEVEL, 0x9000),
-        (chain.LSF_SCALE, 0x009000B0),
-        (chain.BASE_RATE, 0x3),
-        (chain.GAIN_HOVER, 0x10003000),
-        (chain.GAIN_CONTACT, 0x3000A000),
-    ]
-    return {
-        "text": "A pen held still at the panel's edges, one window each: tip peaks at lines 0 and 63, "
-                "at lines 31 and 32, beyond the corner of lines 0 and 63, and inside the panel.",
-        "seed": 14,
-        "windows": 5,
-        "motion": motion,
-        "settings": settings,
-    }
-
-
-def case_landing():
-    motion = keys(
-        (0.0, 20.3, 9.7, FAR, 25, 200),
-        (2.45, 20.3, 9.7, 30.0, 25, 200),
-        (2.5, 20.3, 9.7, CONTACT, 25, 200),
-        (4.0, 21.5, 9.1, CONTACT, 25, 210),
-    )
-    return {
-        "text": "No pen in window 1, then a pen lands in the middle of window 2 and moves on in window 3.",
-        "seed": 15,
-        "windows": 4,
-        "motion": motion,
-    }
-
-
 def case_approach():
     motion = keys(
         (0.0, 14.6, 17.2, FAR, 20, 250),
@@ -125,40 +73,77 @@ def case_approach():
     }
 
 
-HOP_SWEEP = 2 * panel.SWEEPS_PER_WINDOW + 128
+SESSION_SETTINGS = [
+    (chain.THRESH_MIN, 0x180),
+    (chain.THRESH_MUL, 0x50),
+    (chain.CONTACT_LEVEL, 0x9000),
+    (chain.LSF_SCALE, 0x009000B0),
+    (chain.BASE_RATE, 0x3),
+    (chain.GAIN_HOVER, 0x10003000),
+    (chain.GAIN_CONTACT, 0x3000A000),
+]
 HOP_TIP = 0x0E20
 HOP_RING = 0x0E80
+HOP_SWEEP = 6 * panel.SWEEPS_PER_WINDOW + 200
+LEVEL_SWEEP = 7 * panel.SWEEPS_PER_WINDOW + 255
+SKIPPED_SWEEP = 8 * panel.SWEEPS_PER_WINDOW + 100
+
+# Sweeps whose lines 2 to 62 hold one constant word, which the testbench
+# drives through the boundary register under EXTEST for part of the sweep
+HELD_SPANS = [
+    (6 * panel.SWEEPS_PER_WINDOW + 80, 2, 62, 0x000),
+    (6 * panel.SWEEPS_PER_WINDOW + 144, 2, 62, 0xFFF),
+]
+
+# a pose held for a whole window, up to the last sample before the next one
+HOLD = 1.0 - 1e-6
 
 
-def case_hop():
+def case_session():
     motion = keys(
-        (0.0, 22.2, 20.1, FAR, 30, 45),
-        (1.0, 22.2, 20.1, FAR, 30, 45),
-        (1.02, 22.2, 20.1, CONTACT, 30, 45),
-        (5.0, 20.2, 21.1, CONTACT, 30, 75),
+        (0.0, 20.3, 9.7, FAR, 25, 200),
+        (2.45, 20.3, 9.7, 30.0, 25, 200),
+        (2.5, 20.3, 9.7, CONTACT, 25, 200),
+        (2.0 + HOLD, 21.1, 9.3, CONTACT, 25, 210),
+        (3.0, 0.2, 30.8, CONTACT, 35, 315),
+        (3.0 + HOLD, 0.2, 30.8, CONTACT, 35, 315),
+        (4.0, 30.8, 0.3, CONTACT, 35, 135),
+        (4.0 + HOLD, 30.8, 0.3, CONTACT, 35, 135),
+        (5.0, -0.4, 31.3, CONTACT, 40, 135),
+        (5.0 + HOLD, -0.4, 31.3, CONTACT, 40, 135),
+        (6.0, 27.6, 9.4, CONTACT, 20, 60),
+        (6.0 + HOLD, 27.6, 9.4, CONTACT, 20, 60),
+        (7.0, 22.2, 20.1, CONTACT, 30, 45),
+        (9.1, 20.6, 21.0, CONTACT, 30, 75),
     )
-    first = 3 * panel.WINDOW
     return {
-        "text": "A pen at contact changes its tip and ring carriers at the start of window 3. "
-                f"The testbench writes FREQ[0] and FREQ[1] while stream sweep {HOP_SWEEP} is in progress "
-                "(window 2), so the bins take the new words at the start of window 3.",
-        "seed": 17,
-        "windows": 5,
+        "text": "One session on the workload's panel, with held settings other than their reset values. "
+                "There is no pen in window 1, and the pen lands in the middle of window 2. It stands still "
+                "at the panel's edges in windows 3 to 5 (tip peaks at lines 0 and 63, at lines 31 and 32, "
+                "and beyond the corner of lines 0 and 63) and inside the panel in window 6. The tip and "
+                "ring carriers change at the start of window 7, and a contact level above the tip's "
+                "amplitude leaves window 8 in hover. Tones at the frequencies of bins 3 and 5 reach every line.",
+        "seed": 12,
+        "windows": 9,
         "motion": motion,
-        "carriers": [(0, TIP_FREQ, RING_FREQ), (first, HOP_TIP, HOP_RING)],
-        "late": [(HOP_SWEEP, chain.FREQ_BASE, HOP_TIP), (HOP_SWEEP, chain.FREQ_BASE + 1, HOP_RING)],
-        "last_line": f"hop_at_sweep={HOP_SWEEP} freq0=0x{HOP_TIP:04X} freq1=0x{HOP_RING:04X}",
+        "settings": SESSION_SETTINGS,
+        "carriers": [(0, TIP_FREQ, RING_FREQ), (7 * panel.WINDOW, HOP_TIP, HOP_RING)],
+        "tones": [(3, 14.0, 0.3), (5, 9.0, 0.7)],
+        "writes": [
+            (HOP_SWEEP, chain.FREQ_BASE, HOP_TIP),
+            (HOP_SWEEP, chain.FREQ_BASE + 1, HOP_RING),
+            (LEVEL_SWEEP, chain.CONTACT_LEVEL, 0xFFFFFF),
+        ],
+        "skips": [SKIPPED_SWEEP],
+        "spans": HELD_SPANS,
     }
 
 
 CASES = {
     "short": case_short,
     "workload": case_workload,
-    "no_pen": case_no_pen,
-    "edge": case_edge,
-    "landing": case_landing,
     "approach": case_approach,
-    "hop": case_hop,
+    "session": case_session,
 }
 
 
@@ -173,8 +158,31 @@ REGISTER_NAMES = {
 }
 
 
+def register_name(address):
+    if chain.FREQ_BASE <= address < chain.FREQ_BASE + 16:
+        return f"FREQ[{address - chain.FREQ_BASE}]"
+    return REGISTER_NAMES[address]
+
+
 def trim_writes(trims):
     return [(chain.TRIM, (line << 8) | (int(trim) & 0xFF)) for line, trim in enumerate(trims)]
+
+
+def add_tones(samples, tones):
+    """Adds tones at bin frequency words to every line, as display noise would reach the panel."""
+    n = np.arange(samples.size, dtype=np.int64).reshape(samples.shape)
+    for b, amplitude, phase in tones:
+        turns = ((chain.default_freq(b) * n) % 65536) / 65536.0 + phase
+        samples = samples + np.rint(amplitude * np.cos(2 * math.pi * turns)).astype(np.int64)
+    if np.abs(samples).max() > panel.FULL_SCALE:
+        raise ValueError("a tone makes the AFE samples clip")
+    return samples
+
+
+def hold_spans(samples, spans):
+    for sweep, first, last, word in spans:
+        samples[sweep, first:last + 1] = word - 0x1000 if word & 0x800 else word
+    return samples
 
 
 def simulate(spec):
@@ -182,21 +190,51 @@ def simulate(spec):
     board = panel.Panel(panel.PanelConfig(seed=spec["seed"]))
     carriers = spec.get("carriers", [(0, TIP_FREQ, RING_FREQ)])
     stream = panel.Stream(board, spec["motion"], carriers)
-    samples = stream.sweeps(0, spec["windows"] * panel.SWEEPS_PER_WINDOW)
+    skips = spec.get("skips", [])
+
+    # Every skip moves the end of the last window one sweep later
+    samples = stream.sweeps(0, spec["windows"] * panel.SWEEPS_PER_WINDOW + len(skips))
+    samples = add_tones(samples, spec.get("tones", []))
+    samples = hold_spans(samples, spec.get("spans", []))
 
     writes = trim_writes(board.trims()) + spec.get("settings", [])
     model = chain.Chain()
+    tone_words = [chain.default_freq(b) for b, _, _ in spec.get("tones", [])]
     for _, tip, ring in carriers:
         words = [tip, ring] + [chain.default_freq(b) for b in range(2, model.num_bins)]
         if chain.carrier_conflicts(words):
             raise ValueError(f"carriers {tip:#06x} and {ring:#06x} leak into the bins")
+        if any(word in (tip, ring) for word in tone_words):
+            raise ValueError("a tone sits on the tip or ring carrier")
     for address, data in writes:
         model.write(address, data)
-    model.schedule(spec.get("late", []))
-    results = model.run([samples])
+    model.schedule(spec.get("writes", []))
+    results = model.run([samples], skips)
+    if len(results) != spec["windows"]:
+        raise ValueError(f"{len(results)} windows complete, {spec['windows']} expected")
     for result in results:
         result["truth"] = stream.truth(result["first_sample"], result["last_sample"])
     return samples, writes, results
+
+
+def events(spec):
+    """What the testbench does while the stream plays, in stream order."""
+    items = [(sweep, EVENT_WRITE, (0x80 | address) << 32 | data) for sweep, address, data in spec.get("writes", [])]
+    items += [(sweep, EVENT_SKIP, 0) for sweep in spec.get("skips", [])]
+    items += [(sweep, EVENT_SPAN, first << 32 | last << 24 | word) for sweep, first, last, word in spec.get("spans", [])]
+    return sorted(items)
+
+
+def describe_events(spec):
+    text = []
+    for sweep, address, data in spec.get("writes", []):
+        text.append(f"The testbench writes {register_name(address)} (0x{data:X}) during stream sweep {sweep}.")
+    for sweep in spec.get("skips", []):
+        text.append(f"The testbench makes afe_rx skip stream sweep {sweep}.")
+    for sweep, first, last, word in spec.get("spans", []):
+        text.append(f"Lines {first} to {last} of stream sweep {sweep} hold 0x{word:03X}, "
+                    "which the testbench also drives through the boundary register for part of that sweep.")
+    return text
 
 
 def write_case(name, directory):
@@ -223,6 +261,17 @@ def write_case(name, directory):
     lines.append("FFFFFFFF")
     (directory / "reports.hex").write_text("\n".join(lines) + "\n")
 
+    lines = [header + ": noise floors, one per bin and window"]
+    for result in results:
+        lines += [f"{int(floor):08X}" for floor in result["noise_floor"]]
+    lines.append("FFFFFFFF")
+    (directory / "noise.hex").write_text("\n".join(lines) + "\n")
+
+    lines = [header + ": testbench events {kind, stream sweep, 4'h0, payload}"]
+    lines += [f"{kind:X}{sweep:04X}0{payload:010X}" for sweep, kind, payload in events(spec)]
+    lines.append("F" * 16)
+    (directory / "events.hex").write_text("\n".join(lines) + "\n")
+
     text = [
         spec["text"],
         f"The stream holds {len(samples)} sweeps, which are {spec['windows']} windows. "
@@ -230,10 +279,9 @@ def write_case(name, directory):
         "regs.hex writes the gain trim of every line"
         + "".join(f", {REGISTER_NAMES[address]} (0x{data:X})" for address, data in spec.get("settings", []))
         + ".",
-        f"Generated by: python3 model/make_cases.py {name}",
     ]
-    if "last_line" in spec:
-        text.append(spec["last_line"])
+    text += describe_events(spec)
+    text.append(f"Generated by: python3 model/make_cases.py {name}")
     (directory / "case.txt").write_text("\n".join(text) + "\n")
 
 

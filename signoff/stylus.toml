@@ -2,6 +2,9 @@
 include = "signoff/stylus.limits.toml"
 design = "design.json"
 
+# A flat chip of 60,000 cells: every tool gets four times its usual time
+patience = 4
+
 [vars]
 build = "build/flow"
 
@@ -149,3 +152,9 @@ workload = "test=workload"
 [[fault]]
 patch = "tests/faults/stuck_address.patch"
 fails = "bench:test=bist"
+
+# Lockup latches, one wherever a scan chain changes clock
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "sg13g2_dllrq_1 lockup latches that the scan stitch puts wherever a chain passes between afe_clk and core_clk registers"

@@ -48,16 +48,16 @@ module afe_source (
     afe_frame = 1'b0;
   end
 
-  // Load a case stream and give its length in words, or -1 without the FFFF
-  // sentinel
-  task automatic load(input string path, output int count);
-    for (int i = 0; i < WORDS_MAX; i++)
+  // Load a case stream from word first on and give its length in words, or
+  // -1 without the FFFF sentinel
+  task automatic load(input string path, input int first, output int count);
+    for (int i = first; i < WORDS_MAX; i++)
       words[i] = 16'h0000;
-    $readmemh(path, words);
+    $readmemh(path, words, first);
     count = -1;
-    for (int i = 0; i < WORDS_MAX && count < 0; i++)
+    for (int i = first; i < WORDS_MAX && count < 0; i++)
       if (words[i] == 16'hFFFF)
-        count = i;
+        count = i - first;
   endtask
 
   function automatic real half_period(input int index);

@@ -83,9 +83,6 @@ task automatic tap_expect_idcode(input string what);
 endtask
 
 task automatic run_resets();
-  bit taken;
-  longint edge_cycle;
-
   load_case("short");
 
   // rst_n alone, in the middle of a stream, an SPI frame and a TAP scan
@@ -205,11 +202,8 @@ task automatic run_resets();
       u_tap.shift_dr(32, '0);
       check(u_tap.captured[31:0] == IDCODE, $sformatf("IDCODE 0x%08h after trst_n in mid-scan", u_tap.captured[31:0]));
     end
-    for (int w = 0; w < expected_windows; w++) begin
-      take_report($sformatf("trst_n during processing, window %0d", w), taken);
-      if (taken)
-        compare_exact(w, 8'h00, "trst_n during processing");
-    end
+    for (int w = 0; w < expected_windows; w++)
+      take_window(w, "trst_n during processing");
   join
   wait (!u_afe.running);
 

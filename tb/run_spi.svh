@@ -1,4 +1,4 @@
-// Run spi: registers, interrupts, GPIO, AFE control, the settings hold and trims
+// Run spi: registers, interrupts, GPIO and AFE control
 
 longint irq_fall_cycle = 0;
 
@@ -99,7 +99,6 @@ task automatic gap_abort();
 endtask
 
 task automatic spi_clear_on_write();
-  logic [31:0] status;
   longint start_cycle;
   longint event_delay;
   longint clear_delay;
@@ -108,7 +107,7 @@ task automatic spi_clear_on_write();
   longint calibration_cycle;
   int rises;
 
-  load_case("no_pen");
+  load_case("short");
   chip_reset(RESET_MIN_NS);
   cycles(4);
 
@@ -170,29 +169,6 @@ task automatic spi_clear_on_write();
   reg_write(REG_IRQ_ENABLE, 32'h0);
 endtask
 
-// Settings are held from the first sample of sweep 255 until the report is
-// written. Each pen window of the workload gets two writes of held settings
-// at given offsets from that sample, put back after its report, so every
-// report must still be the model's. The offsets cover the last sweep, the X
-// and Y fits, CORDIC, Kalman and the report write. Negative offsets count
-// back from the report interrupt of window 1. The CONTACT_LEVEL written in
-// window 4 stays, and window 5 must use it.
-localparam int HELD_WRITES = 10;
-
-int          held_window [HELD_WRITES];
-int          held_offset [HELD_WRITES];
-logic [6:0]  held_address [HELD_WRITES];
-logic [31:0] held_value [HELD_WRITES];
-string       held_name [HELD_WRITES];
-
-initial begin
-  held_window = '{1, 1, 2, 2, 3, 3, 4, 4, 5, 5};
-  held_offset = '{4, 900, 64, 1200, 130, -120, 250, -12, 500, -2};
-  held_address = '{REG_THRESH_MIN, REG_LSF_SCALE, REG_CONTACT_LEVEL, REG_RING_DIST, REG_GAIN_HOVER, REG_THRESH_MUL, REG_CONTACT_LEVEL, REG_GAIN_CONTACT, REG_BASE_RATE, REG_THRESH_MIN};
-  held_value = '{32'h000F_FFFF, 32'h0055_0055, 32'h0000_0000, 32'h0000_0080, 32'hFFFF_FFFF, 32'h0000_00FF, 32'h0000_0000, 32'h0001_0001, 32'h0000_FFFF, 32'h000F_FFFF};
-  held_name = '{"THRESH_MIN", "LSF_SCALE", "CONTACT_LEVEL", "RING_DIST", "GAIN_HOVER", "THRESH_MUL", "CONTACT_LEVEL", "GAIN_CONTACT", "BASE_RATE", "THRESH_MIN"};
-end
-
 // Core cycle at which the first sample of a sweep reaches the pins
 task automatic sweep_start_cycle(input int sweep, output longint at);
   int target;
@@ -202,85 +178,7 @@ task automatic sweep_start_cycle(input int sweep, output longint at);
   at = cycle + longint'((target - u_afe.presented) * 2);
 endtask
 
-task automatic spi_settings_hold();
-  logic [39:0] held_trim;
-  logic [31:0] restore [HELD_WRITES];
-  int trim_line;
-  int peak;
-  int offset;
-  longint start;
-  longint report_offset;
-  bit taken;
-  bit contact;
-
-  load_case("workload");
-  check(expected_windows == 6, "settings hold: the workload case must hold six windows");
-
-  // The trim of the line under the tip in window 1 is first written wrong,
-  // then right while the learning window's last sweep uses the baseline
-  // SRAM. A lost or misplaced write changes the reports from window 1 on.
-  peak = (int'(expected[REPORT_WORDS + 1][31:16]) + 128) >> 8;
-  trim_line = -1;
-  for (int i = 0; i < regs_count; i++)
-    if (regs_list[i][39:32] == {1'b1, REG_TRIM} && int'(regs_list[i][13:8]) == peak)
-      trim_line = i;
-  check(trim_line >= 0, $sformatf("workload: regs.hex writes no gain trim for line %0d, so trim writes during the last sweep go untested", peak));
-  if (trim_line >= 0) begin
-    held_trim = regs_list[trim_line];
-    regs_list[trim_line] = {held_trim[39:8], held_trim[7:0] ^ 8'h60};
-  end
-  start_case(32'h1 << IRQ_REPORT, 1'b1);
-  if (trim_line >= 0)
-    regs_list[trim_line] = held_trim;
-  for (int i = 0; i < HELD_WRITES; i++)
-    reg_read(held_address[i], restore[i]);
-  stream(0, stream_words);
-
-  if (trim_line >= 0) begin
-    sweep_start_cycle(SWEEPS_PER_WINDOW - 1, start);
-    write_at(cycle_time(start + 60) + period_ns / 4.0, REG_TRIM, held_trim[31:0]);
-  end
-  take_report("settings hold, learning window", taken);
-  if (taken)
-    compare_exact(0, 8'h00, "settings hold");
-
-  report_offset = 0;
-  for (int w = 1; w < expected_windows; w++) begin
-    sweep_start_cycle(SWEEPS_PER_WINDOW * (w + 1) - 1, start);
-    for (int i = 0; i < HELD_WRITES; i++) begin
-      if (held_window[i] != w)
-        continue;
-      offset = held_offset[i] < 0 ? int'(report_offset) + held_offset[i] : held_offset[i];
-      write_at(cycle_time(start + offset) + period_ns / 4.0, held_address[i], held_window[i] == 4 && held_address[i] == REG_CONTACT_LEVEL && expected[REPORT_WORDS * 5][FLAG_CONTACT] ? 32'hFF_FFFF : held_value[i]);
-      note($sformatf("%s changed %0d cycles after the first sample of sweep 255 of window %0d", held_name[i], offset, w));
-    end
-    take_report($sformatf("settings hold window %0d", w), taken);
-    if (w == 1)
-      report_offset = irq_rise_cycle[(irq_rises - 1) % IRQ_MAX] - start;
-
-    // The window after the CONTACT_LEVEL change takes its contact flag and
-    // Kalman words from the new level, and the rest from the model.
-    if (taken && w == 5) begin
-      contact = expected[REPORT_WORDS * w][FLAG_CONTACT];
-      if (expected[REPORT_WORDS * w][FLAG_TIP_X])
-        check(report[0][FLAG_CONTACT] == !contact, "CONTACT_LEVEL written during the last sweep of window 4 is not used in window 5");
-      report[0][FLAG_CONTACT] = contact;
-      compare_exact(w, 8'b0001_1000, "window after a CONTACT_LEVEL change, Kalman words left out");
-    end else if (taken) begin
-      compare_exact(w, 8'h00, "setting changed during the last sweep or solve");
-    end
-
-    // Put back what was changed
-    for (int i = 0; i < HELD_WRITES; i++)
-      if (held_window[i] == w && !(w == 4 && held_address[i] == REG_CONTACT_LEVEL))
-        reg_write(held_address[i], restore[i]);
-  end
-  note($sformatf("settings hold: report interrupt %0d cycles after the first sample of sweep 255", report_offset));
-  wait (!u_afe.running);
-endtask
-
 task automatic run_spi();
   spi_registers();
   spi_clear_on_write();
-  spi_settings_hold();
 endtask

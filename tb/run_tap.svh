@@ -307,6 +307,43 @@ task automatic tap_extest();
   check(u_ctl.count == 1 && u_ctl.received[0] == 16'hC3A5, "AFE control word after EXTEST");
 endtask
 
+// EXTEST while the chip works. For about ten TCK cycles inside lines first
+// to last of a stream sweep, the boundary register holds the core side of the
+// AFE data pins at word, which the stream itself carries on those lines, so
+// the reports stay the model's. The AFE plays that sweep at a third of its
+// rate to make room for the span. The other input cells hold their pins' idle
+// levels with rst_n high, and the outputs are held low and disabled.
+task automatic extest_span(input int sweep, input int first, input int last, input logic [11:0] word);
+  logic [PIN_INPUTS-1:0] inputs;
+  logic [255:0] vector;
+  int began;
+  int ended;
+
+  inputs = '0;
+  inputs[11:0] = word;
+  inputs[15] = 1'b1;
+  inputs[18] = 1'b1;
+  vector = boundary_vector('0, '0);
+  for (int p = 0; p < PIN_INPUTS; p++)
+    if (input_cell[p] >= 0)
+      vector[input_cell[p]] = inputs[p];
+  u_tap.shift_ir(IR_SAMPLE);
+  u_tap.shift_dr(u_bsdl.cells, vector);
+
+  u_afe.burst_period_ns = 3.0 * u_afe.period_ns;
+  u_afe.burst_from = sweep * SWEEP_WORDS;
+  u_afe.burst_to = (sweep + 1) * SWEEP_WORDS;
+  wait (u_afe.presented >= sweep * SWEEP_WORDS + first);
+  u_tap.shift_ir(IR_EXTEST);
+  began = u_afe.presented - sweep * SWEEP_WORDS;
+  u_tap.shift_ir(IR_BYPASS);
+  ended = u_afe.presented - sweep * SWEEP_WORDS;
+  check(began > first && ended < last, $sformatf("EXTEST over stream sweep %0d: held from line %0d to %0d, outside lines %0d to %0d", sweep, began, ended, first, last));
+  note($sformatf("EXTEST over stream sweep %0d: afe_data held at 0x%03h from line %0d to %0d", sweep, word, began, ended));
+  wait (u_afe.presented >= (sweep + 1) * SWEEP_WORDS);
+  u_afe.burst_from = -1;
+endtask
+
 task automatic run_tap();
   tap_read_bsdl();
   tap_registers();

@@ -1,7 +1,6 @@
 // Run workload: the sustained pen workload, throughput and report latency
 
 task automatic run_workload();
-  bit taken;
   int first_rise;
   longint interval;
   longint latency;
@@ -13,11 +12,8 @@ task automatic run_workload();
   first_rise = irq_rises;
   stream(0, stream_words);
 
-  for (int w = 0; w < expected_windows; w++) begin
-    take_report($sformatf("workload window %0d", w), taken);
-    if (taken)
-      compare_exact(w, 8'h00, "workload");
-  end
+  for (int w = 0; w < expected_windows; w++)
+    take_window(w, "workload");
   wait (!u_afe.running);
   cycles(64);
   counters_expect(expected_windows, 0, 0, 0, "workload");

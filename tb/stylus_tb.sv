@@ -12,6 +12,8 @@ module stylus_tb;
   localparam int REPORT_WORDS = 8;
   localparam int FIFO_REPORTS = 32;
   localparam int EXPECT_MAX = 8 * 512;
+  localparam int NOISE_MAX = NUM_BINS * 512;
+  localparam int EVENTS_MAX = 64;
   localparam int REGS_MAX = 1024;
   localparam int IRQ_MAX = 4096;
   localparam int ERRORS_MAX = 30;
@@ -22,13 +24,17 @@ module stylus_tb;
   localparam int IRQ_BIST = 3;
   localparam int IRQ_SKIP = 4;
 
+  // kinds of events.hex entries
+  localparam int EVENT_WRITE = 1;
+  localparam int EVENT_SKIP = 2;
+  localparam int EVENT_SPAN = 3;
+
   localparam int STATUS_RUNNING = 0;
   localparam int STATUS_BIST = 2;
   localparam int STATUS_TRIM = 3;
 
   localparam int FLAG_TIP_X = 8;
   localparam int FLAG_RING_Y = 11;
-  localparam int FLAG_CONTACT = 12;
   localparam int FLAG_LEARNED = 14;
   localparam int FLAG_BIST = 15;
 
@@ -346,19 +352,27 @@ module stylus_tb;
 
   // cases
 
-  string       case_name;
   int          stream_words;
   int          expected_windows;
   int          regs_count;
+  int          event_count;
   logic [31:0] expected [0:EXPECT_MAX-1];
+  logic [31:0] noise_expected [0:NOISE_MAX-1];
   logic [39:0] regs_list [0:REGS_MAX-1];
+  logic [63:0] event_list [0:EVENTS_MAX-1];
   logic [31:0] report [0:REPORT_WORDS-1];
 
-  task automatic load_case(input string name);
+  // A case's stream is placed in the AFE source from word first_word, and its
+  // reports and noise floors in the expected lists from window first_window,
+  // so one run can hold two cases. Its event sweeps then count from the start
+  // of the whole stream.
+  task automatic load_case(input string name, input int first_word = 0, input int first_window = 0);
     int count;
+    int floors;
+    logic [31:0] reports_read [0:EXPECT_MAX-1];
+    logic [31:0] noise_read [0:NOISE_MAX-1];
 
-    case_name = name;
-    u_afe.load({"tests/cases/", name, "/afe.hex"}, stream_words);
+    u_afe.load({"tests/cases/", name, "/afe.hex"}, first_word, stream_words);
     check(stream_words > 0 && stream_words % SWEEP_WORDS == 0, $sformatf("case %s: afe.hex holds %0d words before its sentinel", name, stream_words));
 
     for (int i = 0; i < REGS_MAX; i++)
@@ -370,18 +384,43 @@ module stylus_tb;
         regs_count = i;
     check(regs_count >= 0, $sformatf("case %s: regs.hex has no sentinel", name));
 
+    for (int i = 0; i < EVENTS_MAX; i++)
+      event_list[i] = '0;
+    $readmemh({"tests/cases/", name, "/events.hex"}, event_list);
+    event_count = -1;
+    for (int i = 0; i < EVENTS_MAX && event_count < 0; i++)
+      if (event_list[i] == '1)
+        event_count = i;
+    check(event_count >= 0, $sformatf("case %s: events.hex has no sentinel", name));
+    for (int i = 0; i < event_count; i++)
+      event_list[i][59:44] += 16'(first_word / SWEEP_WORDS);
+
     for (int i = 0; i < EXPECT_MAX; i++)
-      expected[i] = '0;
-    $readmemh({"tests/cases/", name, "/reports.hex"}, expected);
+      reports_read[i] = '0;
+    $readmemh({"tests/cases/", name, "/reports.hex"}, reports_read);
     count = -1;
     for (int i = 0; i < EXPECT_MAX && count < 0; i++)
-      if (expected[i] == 32'hFFFF_FFFF)
+      if (reports_read[i] == 32'hFFFF_FFFF)
         count = i;
     expected_windows = count / REPORT_WORDS;
     check(count > 0 && count % REPORT_WORDS == 0, $sformatf("case %s: reports.hex holds %0d words before its sentinel", name, count));
     check(expected_windows == stream_words / WINDOW_WORDS, $sformatf("case %s: %0d reports for %0d whole windows", name, expected_windows, stream_words / WINDOW_WORDS));
-    note($sformatf("case %s: %0d words, %0d windows, %0d register writes", name, stream_words, expected_windows, regs_count));
-    if (stream_words <= 0 || regs_count < 0 || count <= 0)
+
+    for (int i = 0; i < NOISE_MAX; i++)
+      noise_read[i] = '0;
+    $readmemh({"tests/cases/", name, "/noise.hex"}, noise_read);
+    floors = -1;
+    for (int i = 0; i < NOISE_MAX && floors < 0; i++)
+      if (noise_read[i] == 32'hFFFF_FFFF)
+        floors = i;
+    check(floors == NUM_BINS * expected_windows, $sformatf("case %s: noise.hex holds %0d floors for %0d windows of %0d bins", name, floors, expected_windows, NUM_BINS));
+
+    for (int i = 0; i < count && REPORT_WORDS * first_window + i < EXPECT_MAX; i++)
+      expected[REPORT_WORDS * first_window + i] = reports_read[i];
+    for (int i = 0; i < floors && NUM_BINS * first_window + i < NOISE_MAX; i++)
+      noise_expected[NUM_BINS * first_window + i] = noise_read[i];
+    note($sformatf("case %s: %0d words, %0d windows, %0d register writes, %0d events", name, stream_words, expected_windows, regs_count, event_count));
+    if (stream_words <= 0 || regs_count < 0 || count <= 0 || floors != NUM_BINS * expected_windows || event_count < 0)
       finish_run();
   endtask
 
@@ -451,6 +490,17 @@ module stylus_tb;
       if (!ignore_words[i] && report[i] !== expected[REPORT_WORDS * window + i])
         same = 1'b0;
     check(same, $sformatf("%s: report of window %0d differs from the model (got/expected):%s", what, window, report_text(window)));
+  endtask
+
+  // Every bin's noise floor against the model's window. The floors change
+  // only when the next window's last sweep has been corrected, so any time up
+  // to then will do.
+  task automatic check_noise(input int window, input string what);
+    logic [31:0] floor;
+    for (int b = 0; b < NUM_BINS; b++) begin
+      reg_read(REG_NOISE_BASE + 7'(b), floor);
+      check(floor === noise_expected[NUM_BINS * window + b], $sformatf("%s: NOISE_FLOOR[%0d] after window %0d is %0d, the model has %0d", what, b, window, floor, noise_expected[NUM_BINS * window + b]));
+    end
   endtask
 
   function automatic int half_word(input logic [31:0] word, input bit high);
@@ -526,19 +576,14 @@ module stylus_tb;
     reg_expect(REG_DROP_COUNT, drops, 32'hFFFF_FFFF, {what, ": DROP_COUNT"});
   endtask
 
-  // Play a loaded case from reset and compare every report bit for bit
-  task automatic play_case(input string what);
+  // One window of a case from its report interrupt: the report and the
+  // noise floors, bit for bit
+  task automatic take_window(input int window, input string what);
     bit taken;
-    start_case(32'h1 << IRQ_REPORT | 32'h1 << IRQ_ABORT);
-    stream(0, stream_words);
-    for (int w = 0; w < expected_windows; w++) begin
-      take_report($sformatf("%s window %0d", what, w), taken);
-      if (taken)
-        compare_exact(w, 8'h00, what);
-    end
-    wait (!u_afe.running);
-    cycles(64);
-    counters_expect(expected_windows, 0, 0, 0, what);
+    take_report($sformatf("%s window %0d", what, window), taken);
+    if (taken)
+      compare_exact(window, 8'h00, what);
+    check_noise(window, what);
   endtask
 
   // runs
@@ -579,8 +624,8 @@ module stylus_tb;
 
     case (test_name)
       "workload": watchdog_us = 2500.0;
-      "cases": watchdog_us = 8000.0;
-      "spi": watchdog_us = 4000.0;
+      "cases": watchdog_us = 2500.0;
+      "spi": watchdog_us = 1500.0;
       "afe": watchdog_us = 14000.0;
       "resets": watchdog_us = 4000.0;
       "tap": watchdog_us = 2000.0;

@@ -72,8 +72,8 @@ both carriers and the noise, rounded to an integer.
    * - pen motion
      - key frames of position, height, tilt and azimuth, linear in time
 
-Each case and run draws the gains, backgrounds, carrier phases and noise from
-its own fixed seed. With these numbers the largest sample in the cases is
+Each case draws the gains, backgrounds, carrier phases and noise from a fixed
+seed (the session case shares the workload's panel). With these numbers the largest sample in the cases is
 1,099 counts, so the 12-bit range has room for a pen almost twice as strong.
 At contact the tip's largest corrected value is about 48,000 counts and its X
 fit's amplitude about 49,500. The amplitude falls to the ``CONTACT_LEVEL``
@@ -144,7 +144,7 @@ sample of sweep 0 or sweep 255 sees every write that completed in an earlier
 sweep. A sweep skipped between the last sweep of one window and sweep 0 of the
 next counts in the next window's report, and the NCOs step over it with the
 old frequency word. Reports are never dropped, because the cases hold at most
-six windows and the FIFO holds 32 reports.
+nine windows and the FIFO holds 32 reports.
 
 ``python3 model/chain.py tests/cases/workload --skip 700`` prints the report
 words of every complete window of a case, here with stream sweep 700
@@ -190,6 +190,12 @@ Test cases
    * - ``reports.hex``
      - expected report words, 8 per window in order, 8 hex digits, sentinel
        ``FFFFFFFF``
+   * - ``noise.hex``
+     - expected ``NOISE_FLOOR`` values, ``NUM_BINS`` words per window
+   * - ``events.hex``
+     - what the testbench does during the stream: register writes, skipped
+       sweeps and sweeps held by EXTEST, each at its stream sweep (format in
+       the verification section)
    * - ``case.txt``
      - what the case holds, its sweeps and windows and the command that
        wrote it
@@ -210,30 +216,18 @@ gives a report.
      - 6
      - the pen comes down to hover in window 1, reaches contact in window 2
        and moves and tilts through windows 3 to 5 (the sustained workload)
-   * - ``no_pen``
-     - 2
-     - no pen in range
-   * - ``edge``
-     - 5
-     - one still pose per window with tip peaks at lines 0 and 63, at lines
-       31 and 32, beyond the corner of lines 0 and 63, and inside; held
-       settings other than their reset values
-   * - ``landing``
-     - 4
-     - no pen in window 1, landing in the middle of window 2
    * - ``approach``
      - 6
      - the pen descends from 26 to 12 pitches over windows 1 to 5 and passes
        the threshold in window 3
-   * - ``hop``
-     - 5
-     - new tip and ring carriers from window 3
-
-The last line of the hop case's ``case.txt`` reads
-``hop_at_sweep=640 freq0=0x0E20 freq1=0x0E80``. The testbench completes both
-``FREQ`` writes while stream sweep 640 is in progress. Any time after the
-first sample of window 2 (sweep 512) and before the first sample of window 3
-(sweep 768) gives the same reports.
+   * - ``session``
+     - 9
+     - no pen in window 1, a landing in the middle of window 2, still poses
+       at the panel's edges in windows 3 to 5 and inside in window 6, new tip
+       and ring carriers from window 7, a contact level above the tip's
+       amplitude in window 8, one skipped sweep, two sweeps held by EXTEST,
+       settings other than their reset values, and tones at the frequencies
+       of bins 3 and 5
 
 ``python3 model/check_model.py`` writes the cases again into
 ``build/model/cases`` and compares every file byte for byte with

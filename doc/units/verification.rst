@@ -21,8 +21,8 @@ no file.
    * - ``tb/run_*.svh``
      - one run each, included into ``stylus_tb``
    * - ``tb/afe_source.sv``
-     - the AFE: plays a case's words, with a clock offset in ppm and the
-       faults below
+     - the AFE: plays the words of one or two cases, with a clock offset in
+       ppm, another word rate over a range of words, and the faults below
    * - ``tb/spi_master.sv``
      - the SPI host in mode 0 at 8 MHz, single frames, bursts and frames cut
        short
@@ -63,20 +63,141 @@ Cases and reports
 ~~~~~~~~~~~~~~~~~
 
 A case is loaded with ``$readmemh``, and a file without its sentinel fails the
-run. The case's register writes go out after reset, before the stream, except
-the gain trims. These enter only the correction, which the learning window
-does not use, so we write them while the learning window streams and save
-42,000 cycles per case. The settings-hold check of the ``spi`` run writes them
-before the stream, as the case format has it.
+run. Besides the stream, the register writes and the reports that the
+reference model section describes, every case has two files that the bench
+needs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``noise.hex``
+     - the model's ``NOISE_FLOOR[0]`` to ``NOISE_FLOOR[NUM_BINS-1]`` after
+       each window, 8 hex digits a word, sentinel ``FFFFFFFF``
+   * - ``events.hex``
+     - what the bench does while the stream plays, one event a line in
+       stream order, 16 hex digits ``{kind, stream sweep, 4'h0, payload}``,
+       sentinel of sixteen ``F``
+
+An event of kind 1 is a register write with the payload ``{command, data}``.
+The bench completes it 100 cycles after the first sample of that sweep
+reaches the pins, or as soon as the SPI port is free, and the case must give
+the same reports for any time up to the next copy of that register. Kind 2
+asks for the sweep to be skipped. Kind 3 says that lines ``payload[39:32]``
+to ``payload[31:24]`` of the sweep all carry the word ``payload[11:0]``, which
+the bench also drives through the boundary register for part of that sweep.
+
+The case's register writes go out after reset, before the stream, except the
+gain trims. These enter only the correction, which the learning window does
+not use, so we write them while the learning window streams and save 42,000
+cycles per case. The session case writes them before the stream, as the case
+format has it.
 
 The host reads each report with one burst of eight ``REPORT_DATA`` words after
 the report-ready interrupt, and the bench compares all eight words with the
-model's. Where a window is made of other sweeps than the model's, or its NCO
-phases differ, the magnitudes differ a little, since the magnitude is an
-approximation that depends on the phase. Such a report must have the model's
-found flags, and every fitted position must lie within 32/256 of a line pitch
-of the model's for the tip and 128/256 for the ring, whose profile is weaker
-and wider.
+model's. It then reads the noise floors of every bin and compares them too.
+The floors are the only place where the noise bins show, so a fault in a
+noise bin's oscillator or in the floor sums would otherwise pass. Where a
+window is made of other sweeps than the model's, or its NCO phases differ, the
+magnitudes differ a little, since the magnitude is an approximation that
+depends on the phase. Such a report must have the model's found flags, and
+every fitted position must lie within 32/256 of a line pitch of the model's
+for the tip and 128/256 for the ring, whose profile is weaker and wider. Its
+noise floors are not compared.
+
+The session case
+~~~~~~~~~~~~~~~~
+
+The ``afe`` run needs 33 windows before the report FIFO overflows, so the
+first nine of them play the session case and are checked bit for bit. The
+session runs on the workload's panel, so the run can go on into the workload
+stream without learning again. Its settings are not the reset values, and
+tones at the frequencies of bins 3 and 5 reach every line.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 40 50
+
+   * - window
+     - pen
+     - what the bench does
+   * - 0
+     - far away, learning
+     - one gain trim is written wrong before the stream and right 60 cycles
+       into the last sweep, while the baseline SRAM is busy
+   * - 1
+     - far away
+     -
+   * - 2
+     - lands in the middle of the window
+     - settings changed during the last sweep and the solve and put back
+       after the report
+   * - 3 to 5
+     - still at the panel's edges: tip peaks at lines 0 and 63, at lines 31
+       and 32, and beyond the corner of lines 0 and 63
+     - as window 2
+   * - 6
+     - still inside, tip at X 27.6 and Y 9.4 (lines 28 and 41)
+     - two sweeps played at a third of the word rate, each with ``afe_data``
+       held by EXTEST (below), ``FREQ[0]`` and ``FREQ[1]`` written for the
+       next window, settings changed as in window 2
+   * - 7
+     - at contact on the new carriers, moving
+     - ``CONTACT_LEVEL`` written above the tip's amplitude during the last
+       sweep
+   * - 8
+     - moving, now reported in hover
+     - one sweep skipped
+
+The settings written in windows 2 to 6 and their times from the first sample
+of sweep 255 are given below. Negative times count back from the report
+interrupt, with the latency measured in the window before. Every report must
+still be the model's, and windows 7 and 8 show the new carriers and contact
+level, which the model knows from ``events.hex``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - window
+     - first write
+     - second write
+   * - 2
+     - ``THRESH_MIN`` at 4 cycles
+     - ``LSF_SCALE`` at 900
+   * - 3
+     - ``CONTACT_LEVEL`` at 64
+     - ``RING_DIST`` at 1,200
+   * - 4
+     - ``GAIN_HOVER`` at 130
+     - ``THRESH_MUL`` at -120
+   * - 5
+     - ``CONTACT_LEVEL`` at 250
+     - ``GAIN_CONTACT`` at -12
+   * - 6
+     - ``BASE_RATE`` at 500
+     - ``THRESH_MIN`` at -2
+
+Skip. The six words before the frame of the chosen sweep come at twice the
+word rate, so the FIFO holds four words or more when that frame reaches its
+head, and ``afe_rx`` skips exactly that sweep. In our runs five to eight such
+words gave the skip, four gave none, and nine made the FIFO overflow. The
+model gets the skipped sweep from ``events.hex``, so the report, its skip
+count and the noise floors are exact, and the one ``IRQ_STATUS.sweep_skipped``
+comes in the skip's window.
+
+EXTEST while the chip works. The SAMPLE/PRELOAD instruction loads a boundary
+vector that holds ``afe_data`` at the span's word, ``rst_n`` and ``spi_cs_n``
+high, the other inputs low, and every output low and disabled. EXTEST and then
+BYPASS are loaded while the sweep plays at a third of the rate, which holds the
+core side of the AFE pins from line 23 to line 45. The stream carries the same
+word on lines 2 to 62, so the window stays the model's unless an input cell
+fails to pass its update stage to the core. The two spans use 0x000 and 0xFFF,
+so every data cell's update stage must pass both levels. A stuck upper bit
+changes the window's report, while one of the lowest bits moves the sums by
+less than a magnitude step and may not show. A ``frame`` cell stuck at 1
+aborts the window. The tap run's EXTEST covers the other direction, from the
+pads into the cells.
 
 Runs
 ~~~~
@@ -89,20 +210,17 @@ Runs
      - what it does and checks
      - review findings
    * - ``workload``
-     - The sustained workload case, all six windows, with every report read
-       at its interrupt and compared bit for bit. It measures the latency of
-       every report and the interval between reports, and its switching
-       activity is the power workload.
+     - The sustained workload case, all six windows, with every report and
+       the noise floors read at its interrupt and compared bit for bit. It
+       measures the latency of every report and the interval between
+       reports, and its switching activity is the power workload.
      - 2, 4
    * - ``cases``
-     - The cases ``no_pen``, ``edge``, ``landing``, ``approach`` and ``hop``,
-       each from reset, bit for bit. For ``hop`` the host writes the new
-       ``FREQ[0]`` and ``FREQ[1]`` once the stream reaches the sweep named in
-       its ``case.txt``. In ``approach`` each report is read while the next
-       one is written, with the SCK edge that pops a word placed 16, 13, 10
-       and 7 cycles before the next report's interrupt, so the fetch of the
-       head word meets the report writer.
-     - 3, 15, 19
+     - The approach case from reset, bit for bit. Each report from window 1
+       on is read while the next one is written, with the SCK edge that pops
+       a word placed 16, 13, 10 and 7 cycles before the next report's
+       interrupt, so the fetch of the head word meets the report writer.
+     - 3, 19
    * - ``spi``
      - Reset value of every register, RW read-back of two patterns, writes
        to read-only registers, frames cut after 20 and 39 bits, GPIO
@@ -110,45 +228,40 @@ Runs
        control pins with the ``afe_ctl_clk`` period. RW1C of
        ``IRQ_STATUS``, and a clear placed from 3 cycles before to 3 cycles
        after a new abort event, calibrated on ``host_irq``: a clear in the
-       event's cycle or before leaves the bit set. Then the workload case,
-       with one gain trim first written wrong and then right while the
-       learning window's last sweep uses the baseline SRAM, and in each pen
-       window two held settings changed at offsets from the first sample of
-       sweep 255 (4, 900, 64, 1,200, 130, 250 and 500 cycles, and 120, 12
-       and 2 cycles before the report interrupt) and put back after the
-       report. Every report must stay the model's. A ``CONTACT_LEVEL``
-       written in window 4 must change the contact flag of window 5.
-     - 11, 17
+       event's cycle or before leaves the bit set.
+     -
    * - ``afe``
-     - One stream of the workload case that the host does not read until
-       the report FIFO is full. ``afe_clk`` runs 200 ppm fast for eight
+     - The session case, its nine reports held in the report FIFO and
+       compared bit for bit at the end, its noise floors at each interrupt.
+       Then the workload stream with ``afe_clk`` 200 ppm fast for six
        windows, where sweeps are skipped and no window is lost. Then
        ``afe_clk`` stops for 1 us, ``afe_frame`` comes at line 20 of the last
-       sweep of a window, 40 words arrive at twice the word rate, and a
-       frame is missing on line 0. Each fault must abort its window alone,
-       and the stream goes on at the start of one of the model's windows,
-       whose report must follow. The 33rd report is dropped with
-       ``DROP_COUNT`` and its interrupt, the held reports up to the last
-       fault are checked, and ``CONTROL`` bit 2 empties the FIFO.
-     - 1, 12, 16
+       sweep of a window, 40 words arrive at twice the word rate, and a frame
+       is missing on line 0. Each fault must abort its window alone, and the
+       stream goes on at the start of one of the model's windows, whose
+       report must follow. The 33rd report is dropped with ``DROP_COUNT``
+       and its interrupt, the held reports up to the last fault are checked,
+       and ``CONTROL`` bit 2 empties the FIFO.
+     - 1, 3, 11, 12, 15, 16, 17, 21
    * - ``resets``
      - ``rst_n`` in mid-traffic during a write frame, a TAP scan and a
        stream. A frame started 0 to 6 cycles after ``rst_n`` rises must be
        taken or ignored as a whole, and taken from 40 ns on. A write frame
        and AFE words during ``rst_n``, and a scan during ``trst_n``, are
-       ignored, and ``rst_n`` leaves the TAP's instruction alone. ``rst_n`` placed in each half cycle of a word's way through
-       the AFE FIFO, and of an SCK edge's way through the SPI synchronizers.
-       Both resets together after random traffic. Then the short case with
-       four ``trst_n`` pulses in mid-scan, bit for bit.
+       ignored, and ``rst_n`` leaves the TAP's instruction alone. ``rst_n``
+       placed in each half cycle of a word's way through the AFE FIFO, and of
+       an SCK edge's way through the SPI synchronizers. Both resets together
+       after random traffic. Then the short case with four ``trst_n`` pulses
+       in mid-scan, bit for bit.
      -
    * - ``tap``
      - IDCODE after ``trst_n`` and after five TMS cycles, IR capture, the
-       length of each data register, BYPASS, every unused opcode acting as
-       BYPASS, TDO high impedance outside the shift states. SAMPLE while the
-       chip works, against the pins at the capture edge. PRELOAD, then
-       EXTEST with a walking one and zero over every input and every output
-       and each tristate enable alone, in the BSDL's order. The chip must
-       work again after Test-Logic-Reset.
+       length of each data register, BYPASS with its first bit out, every
+       unused opcode acting as BYPASS, TDO high impedance outside the shift
+       states. SAMPLE while the chip works, against the pins at the capture
+       edge. PRELOAD, then EXTEST with a walking one and zero over every
+       input and every output and each tristate enable alone, in the BSDL's
+       order. The chip must work again after Test-Logic-Reset.
      - 10
    * - ``bist``
      - BIST loaded while ``rst_n`` is low must wait and then pass. A reset
@@ -198,10 +311,13 @@ Run times
 
 The seven runs must take under 40 s of CPU together. The ``afe`` run is the
 longest, because the report FIFO fills only after 32 windows of 32,768
-cycles. The table gives each run's CPU time from
-``signoff run --only design,bench`` on the RTL, with the runs sharing two
-cores of a machine that other jobs were loading. On that machine the same
-runs took between 34 s and 50 s in all, depending on its load.
+cycles. For that reason it also carries the session case, whose windows
+would otherwise need a run of their own. The table gives each run's CPU time
+from ``signoff run --only design,bench`` on the RTL, on a machine with a load
+average of about 15. A second run of the check took 26.2 s in all. The same
+check on the bench before the session case took
+43 s, when the ``cases`` run still played five cases from reset and the
+``spi`` run replayed the workload for the settings hold.
 
 .. list-table::
    :header-rows: 1
@@ -210,35 +326,130 @@ runs took between 34 s and 50 s in all, depending on its load.
      - simulated
      - CPU
    * - ``workload``
-     - 1.55 ms
-     - 2.2 s
+     - 1.58 ms
+     - 2.1 s
    * - ``cases``
-     - 5.84 ms
-     - 9.5 s
+     - 1.60 ms
+     - 3.4 s
    * - ``spi``
-     - 2.92 ms
-     - 4.7 s
+     - 0.99 ms
+     - 2.1 s
    * - ``afe``
-     - 8.99 ms
-     - 13.0 s
+     - 9.75 ms
+     - 17.1 s
    * - ``resets``
-     - 1.23 ms
-     - 1.4 s
+     - 1.26 ms
+     - 2.3 s
    * - ``tap``
      - 0.72 ms
-     - 0.5 s
+     - 0.8 s
    * - ``bist``
      - 2.31 ms
-     - 3.2 s
+     - 4.3 s
    * - all
-     - 23.6 ms
-     - 34.5 s
+     - 18.2 ms
+     - 32.1 s
 
 Other results of the same runs follow. A complete BIST run takes 3,599
 cycles from Update-IR to the memories-overwritten interrupt, and ``trst_n``
 one cycle or more after Update-IR still lets a run start. After ``rst_n``
-rises, SPI frames are taken from the third cycle on.
+rises, SPI frames are taken from the third cycle on. The session's report
+interrupts come 1,208 to 1,279 cycles after the first sample of sweep 255
+once a pen is found, and its EXTEST spans hold ``afe_data`` from line 23 or
+24 to line 45 or 46 of their sweeps.
 
-At 200 ppm the ``afe`` run sees 13 sweeps skipped in its first eight
-windows, one in about 160, as the sample path section expects. No window is
-lost and every report stays near the model's.
+At 200 ppm the ``afe`` run sees 9 sweeps skipped in six windows, one in about
+170, as the sample path section expects. No window is lost and every report
+stays near the model's.
+
+Mutants
+~~~~~~~
+
+``signoff run signoff/stylus.toml --only mutants`` draws 30 mutants over all
+modules and 20 in control logic. A survivor gets a better test, and the RTL
+is never changed to remove one. The table gives the results with the default
+draw and with ``--seed 2``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - all modules (85% needed)
+     - control logic (70% needed)
+   * - default
+     - 26 of 30, 86.7%
+     - 17 of 20, 85%
+   * - ``--seed 2``
+     - 25 of 30, 83.3%
+     - 19 of 20, 95%
+
+With the default draw the bench first caught 22. The skipped sweep of the
+session case catches a bin 1 NCO that steps wrongly over a skip, the EXTEST
+spans catch a stuck update stage in the input cell of ``afe_data[10]``, and
+the noise floors catch a stuck bit in the bin 3 floor sum and in the bin 3
+oscillator table, which the tone at that bin's frequency makes visible. With
+``--seed 2`` the bench caught 24, and the overflow during the solve of the
+window before catches a solver that cancels its fits on any abort.
+
+The survivors below change no pin in any run we could build, so we list them
+with the reason instead of a test.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - mutant
+     - why no pin changes
+   * - ``tap.sv:149``, the bypass register cleared in Select-DR instead of
+       Capture-DR
+     - Every way into Shift-DR passes Select-DR and then Capture-DR, so the
+       first bit out is still 0, which the ``tap`` run checks. The register
+       differs only in Select-IR and Capture-IR, where ``tdo`` is not driven.
+   * - ``divider.sv:50``, bit 26 of the second trial stuck at 0
+     - A numerator whose upper 24 bits reach the denominator saturates the
+       quotient, and each step keeps the remainder below the divisor. The
+       second trial is then either below 2^24 or negative and above -2^25,
+       with bits 26 and 25 both set, so bit 26 alone never decides it.
+   * - ``serial_multiplier.sv:24``, ``done`` without reset
+     - ``done`` is loaded from ``steps == 1`` on every edge, and ``steps``
+       has its reset. The core reset leaves through two flops, so at least
+       two ``core_clk`` edges load ``done`` with 0 while the solver is still
+       in reset.
+   * - ``clock_gate.sv:9``, scan enable of the order stage's gate in the
+       bin 0 magnitude stuck at 1
+     - The stage then loads in every cycle, but it takes the same absolute
+       values again, and the last stage loads only after a valid order
+       stage. Only the power changes.
+   * - ``bin_slice.sv:124`` (seed 2), the squash of ``last_add`` in bin 1
+     - The bin then finishes one stale magnitude after an abort. The baseline
+       unit takes its valid and line from bin 0 alone, and the next pass
+       loads every bin's magnitude again before using it.
+   * - ``clock_gate.sv:9`` (seed 2), clock of the ``WINDOW_COUNT`` gate
+       inverted
+     - The counter moves half a cycle early. Only a read whose copy falls in
+       that half cycle could see it.
+   * - ``stylus_core.sv:165`` (seed 2), ``broadcast_first`` without reset
+     - It is loaded with every broadcast sample and used only with one.
+   * - ``spi_slave.sv:92`` (seed 2), the command load without its SCK edge
+     - The command register loads in every cycle of the last command bit,
+       but the load on the edge comes last, and nothing reads the register
+       before it.
+   * - ``bsr_cell_observe.sv:18`` (seed 2), shift stuck at 1 in the
+       ``core_clk`` cell
+     - The cell shifts outside Shift-DR too, but every scan captures it
+       again before its bit reaches ``tdo``.
+   * - ``magnitude.sv:34`` (seed 2, control), ``order_valid`` of bin 2
+       stuck at 1
+     - The last stage then loads in every cycle, but the order stage below
+       it changes only in the cycle before a valid one, so it holds the same
+       magnitude when the baseline unit takes it.
+
+Three control survivors of the default draw stay open. ``bin_slice.sv:117``
+(two mutants) removes the squash of a slice's in-flight last-sweep samples.
+Without it, an abort within a few cycles of line 0 of sweep 255 lets that
+line's magnitude start a stale pass, which shows only in the next window's
+noise floors and in one more tracking step of line 0's baseline. A test needs
+such an abort followed by an exact window, and the chain model does not
+follow aborts. ``peak_window.sv:40`` takes the reset from ``pending``, but
+every axis starts with line 0, which counts as a new peak and loads it before
+any tail word is taken.
