@@ -110,6 +110,8 @@ endef
 ci:
 	$(call steps,check-model bench place check-constraints check-floorplan early,ci)
 
+include signoff/checks.mk
+
 # Every level from its sources to sign-off. The flow ends at placement for
 # now, so the checks on the routed database and the GDS fail.
 signoff-run:

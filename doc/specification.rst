@@ -73,3 +73,5 @@ Units
 .. include:: units/model.rst
 
 .. include:: units/verification.rst
+
+.. include:: units/checks.rst

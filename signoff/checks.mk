@@ -1,0 +1,55 @@
+# The project's own checks next to the sign-off, on the RTL and the final layout
+
+FINAL_NETLIST ?= $(B)/final.v
+FINAL_DB ?= $(B)/final.odb
+FINAL_GDS ?= $(B)/final.gds
+CHECKS_BUILD := build/scripts
+CHECK_LOGS := $(CHECKS_BUILD)/logs
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+CHECK_TIMEOUT := timeout 1500
+
+# The finishing stage writes the netlist and the database with the GDS
+$(B)/final.v $(B)/final.odb: $(B)/final.gds ;
+
+.PHONY: checks check-fourstate-rtl check-fourstate check-gate check-utilization \
+  check-clocks-slow check-clocks-fast check-topmetal2 check-power
+
+checks:
+	$(call steps,check-fourstate-rtl check-fourstate check-gate check-utilization \
+	  check-clocks-slow check-clocks-fast check-topmetal2 check-power,checks)
+
+# Four-state simulation after reset
+check-fourstate-rtl:
+	@mkdir -p $(CHECK_LOGS)
+	tests/fourstate/run.sh 2>&1 | tee $(CHECK_LOGS)/fourstate_rtl.log
+
+check-fourstate: $(FINAL_NETLIST)
+	@mkdir -p $(CHECK_LOGS)
+	tests/fourstate/run.sh $(FINAL_NETLIST) 2>&1 | tee $(CHECK_LOGS)/fourstate_netlist.log
+
+# BIST, SAMPLE/PRELOAD and EXTEST through the TAP pins
+check-gate: $(FINAL_NETLIST)
+	@mkdir -p $(CHECK_LOGS)
+	tests/gate/run.sh $(FINAL_NETLIST) bsdl/stylus.bsd 2>&1 | tee $(CHECK_LOGS)/gate.log
+
+# Layout measurements
+check-utilization: $(FINAL_DB)
+	@mkdir -p $(CHECK_LOGS)
+	CHECK_DB=$(FINAL_DB) $(CHECK_TIMEOUT) $(OPENROAD) signoff/checks/utilization.tcl 2>&1 \
+	  | tee $(CHECK_LOGS)/utilization.log | grep -E '^(UTILIZATION|Error)'
+
+check-clocks-slow check-clocks-fast: check-clocks-%: $(FINAL_DB)
+	@mkdir -p $(CHECK_LOGS)
+	CHECK_DB=$(FINAL_DB) CHECK_CORNER=$* CHECK_WORK=$(CHECKS_BUILD)/clocks \
+	  $(CHECK_TIMEOUT) $(OPENROAD) signoff/checks/clock_tree.tcl 2>&1 \
+	  | tee $(CHECK_LOGS)/clocks_$*.log | grep -E '^(CLOCK|Error)'
+
+check-topmetal2: $(FINAL_GDS)
+	@mkdir -p $(CHECK_LOGS)
+	$(CHECK_TIMEOUT) $(KLAYOUT_PYTHON) signoff/checks/topmetal2_spacing.py $(FINAL_GDS) 2>&1 \
+	  | tee $(CHECK_LOGS)/topmetal2.log
+
+# Pen workload against BIST on all macros
+check-power: $(FINAL_NETLIST) $(FINAL_DB)
+	@mkdir -p $(CHECK_LOGS)
+	tests/gate/power.sh $(FINAL_NETLIST) $(FINAL_DB) $(SIGNOFF_CONFIG) 2>&1 | tee $(CHECK_LOGS)/power.log
