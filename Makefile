@@ -29,7 +29,7 @@ $(B)/$(1).inputs: FORCE
 	@rm -f $$@.new
 endef
 
-$(eval $(call inputs,synth,$(RTL) $(SETTINGS) flow/synth.tcl flow/scan_flop_map.v))
+$(eval $(call inputs,synth,$(RTL) $(SETTINGS) flow/synth.tcl flow/scan_flop_map.v flow/tie_scan_pins.tcl))
 $(eval $(call inputs,floorplan,$(SETTINGS) flow/floorplan.tcl))
 $(eval $(call inputs,pads,$(SETTINGS) flow/pads.tcl))
 $(eval $(call inputs,macros,$(SETTINGS) flow/macros.tcl rtl/stylus_pkg.sv))
@@ -42,6 +42,7 @@ $(eval $(call inputs,place,$(SETTINGS) $(SDC) flow/detail.tcl))
 synth: $(B)/synth.v
 $(B)/synth.v: $(B)/synth.inputs
 	yosys -c flow/synth.tcl -l $(B)/logs/synth.log > /dev/null
+	tclsh flow/tie_scan_pins.tcl $(B)/synth.v $(B)/synth_tied.v
 
 # Floorplan, pad ring, macros and power grid
 floorplan: $(B)/floorplan.odb

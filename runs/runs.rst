@@ -2,9 +2,10 @@ Runs
 ====
 
 Each row is one run of the flow on the full chip. Stage is the last stage
-reached. Slack is setup at the slow corner with the func constraints, before
-any clock tree (ideal clocks), so hold is not yet judged. Area is standard-cell
-area without the macros.
+reached. Slack is setup at the slow corner with the func constraints: before
+any clock tree (ideal clocks) for r01 and r02, and from the sign-off's
+extracted timing for r03, where hold is the worst over every mode and corner.
+Area is standard-cell area without the macros.
 
 .. list-table::
    :header-rows: 1
@@ -43,4 +44,17 @@ area without the macros.
      - 930,872
      - 52.6%
 
-Records: ``r01_eight_bins.rst``, ``r02_six_bins.rst``.
+   * - r03
+     - placement of c6cb82b, back end of 0f1e2d3
+     - GDS, whole sign-off
+     - -2.074
+     - -13.27
+     - -1.161
+     - 0
+     - 327
+     - 70,089 placed
+     - 1,101,560
+     - 59.3%
+
+Records: ``r01_eight_bins.rst``, ``r02_six_bins.rst``,
+``r03_first_routed.rst``.

@@ -9,7 +9,8 @@ patience = 4
 build = "build/flow"
 
 [files]
-synth = "$build/synth.v"
+# the synthesized netlist with the scan pins held low until the stitch
+synth = "$build/synth_tied.v"
 odb = "$build/final.odb"
 gds = "$build/final.gds"
 
@@ -151,10 +152,19 @@ workload = "test=workload"
 # A stuck functional address pin that only the functional-port phase of BIST finds
 [[fault]]
 patch = "tests/faults/stuck_address.patch"
-fails = "bench:test=bist"
+fails = "bench:run/test=bist"
 
 # Lockup latches, one wherever a scan chain changes clock
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "sg13g2_dllrq_1 lockup latches that the scan stitch puts wherever a chain passes between afe_clk and core_clk registers"
+
+# No routed signal wire above Metal5 (the ports sit on the TopMetal2 bond pads)
+[[goal]]
+figure = "wire_length_TopMetal1_um"
+max = 0
+
+[[goal]]
+figure = "wire_length_TopMetal2_um"
+max = 0

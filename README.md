@@ -11,33 +11,43 @@ ring of 54 pads, eight SRAM macros (six bin accumulators, the baselines and the
 report FIFO), scan, March BIST and an IEEE 1149.1 TAP, and `core_clk` runs at
 133.33 MHz.
 
-![Placed chip](runs/placed.png)
+![Routed chip](runs/routed.png)
 
-The picture is the placed chip of run r02 (commit c6cb82b): the pad ring, the
-L-shaped core with the south-east notch kept free, the bin macros in two
-columns facing their logic strips, the baseline SRAM at the elbow and the
-report FIFO under the north pads.
+The picture is the routed chip of run r03: the pad ring, the L-shaped core
+with the south-east notch kept free, the bin macros in two columns facing
+their logic strips, the baseline SRAM at the elbow and the report FIFO under
+the north pads. The placed chip of r02 is in `runs/placed.png`.
 
-**Status: not signed off.** The design has been taken through placement. Clock
-trees, routing, GDS and the whole sign-off run are open, and every known miss
-is listed in `signoff/pending`.
+**Status: not signed off.** The chip has been routed and streamed once, and
+one whole sign-off run (r03) ended in SIGNOFF FAIL with 20 checks passed.
+Timing in several modes, clock slew, pad capacitance, DRC and one gate-level
+start are open; every known miss is listed with its figure in
+`signoff/pending`. RTL freeze is not declared yet.
 
 ## Targets and results
 
-| target | specification | measured | run, commit |
+| target | specification | measured | run |
 |---|---|---|---|
-| clock | 7.5 ns (133.33 MHz) | setup WNS -2.08 ns at the slow corner after placement, on one boundary-register path; every unit positive (worst +0.08 ns) | r02, c6cb82b |
-| cells | about 32,000 (ceiling 64,000) | 60,236 with six bins, synthesis buffers not counted | r02, c6cb82b |
+| clock | 7.5 ns (133.33 MHz), every mode at both corners | func setup -2.07 ns at the slow corner (BIST bus into the far macros), +1.86 ns typical, +2.05 ns fast; other modes in `signoff/pending` | r03 |
+| hold | every mode at both corners, shift included | -0.072 ns in func at the fast corner, -1.16 ns in shift | r03 |
+| cells | about 32,000 (ceiling 64,000) | 61,330 synthesized with six bins (59,751 logic cells) | r03 |
 | bins | 6 to 10, planned 8 | 6 | r01, r02 |
-| utilization over the L-shaped core | 52% at RTL freeze | 52.6% at the floorplan | r02, c6cb82b |
-| throughput | one solution per window, at most 32,768 cycles | 32,767.7 cycles (bench `workload`) | bench, 417a572 |
-| report latency | at most 2,048 cycles | 1,154 cycles (bench `workload`) | bench, 417a572 |
-| global-route overflow after placement | none | 0 | r02 |
-| bench | all runs pass | 7 of 7 pass | bench, 417a572 |
-| coverage | 90% lines and branches | passed | coverage, 417a572 |
-| mutants | 85% of 30, 70% of 20 in control logic | 73% (22 of 30), control passed | mutants, 417a572 |
-| IR drop | 1.6% at the heavier workload | not yet measured | |
-| timing in every mode at both corners, DRC, LVS | clean | not yet run | |
+| utilization over the L-shaped core | 52% at RTL freeze | 52.6% at the floorplan, 59.3% routed | r02, r03 |
+| throughput | one solution per window, at most 32,768 cycles | 32,767.7 cycles (bench `workload`) | r03 |
+| report latency | at most 2,048 cycles | 1,154 cycles (bench `workload`) | r03 |
+| IR drop | 1.6% at the heavier workload | 1.105% (VSS), 1.063% (VDD) at 87.4 mW | r03 |
+| heavier workload | the pen workload or BIST | pen workload 91.8 mW against BIST 74.0 mW (own script, typical corner) | r03 layout |
+| bench | all runs pass | 7 of 7 on RTL | r03 |
+| coverage | 90% lines and branches | 98.3% lines, 95.6% branches | r03 |
+| mutants | 85% of 30, 70% of 20 in control logic | 86.7% and 85.0% | r03 |
+| LVS, antennas, routing opens and shorts | clean | clean | r03 |
+| DRC | clean | 327 markers (fill and density, NW.b1) | r03 |
+| scan | six chains within 2% | 6 chains of 1,202 or 1,203 flops, 6 lockup latches; shift simulation passed on the final netlist | r03 |
+
+Runs: r01 and r02 are placements of commits ca01235 (working tree, eight
+bins) and c6cb82b; r03 is the first routed chip and whole sign-off run, made
+from the placement of c6cb82b with the back-end scripts of this commit's
+parent history (see `runs/r03_first_routed.rst`).
 
 The chip is flat, so there is no timing across levels to add.
 
