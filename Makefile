@@ -35,7 +35,6 @@ $(eval $(call inputs,pads,$(SETTINGS) flow/pads.tcl))
 $(eval $(call inputs,macros,$(SETTINGS) flow/macros.tcl rtl/stylus_pkg.sv))
 $(eval $(call inputs,pdn,$(SETTINGS) flow/pdn.tcl))
 $(eval $(call inputs,global,$(SETTINGS) $(SDC) flow/place.tcl))
-$(eval $(call inputs,scan,$(SETTINGS) flow/scan.tcl))
 $(eval $(call inputs,place,$(SETTINGS) $(SDC) flow/detail.tcl))
 
 # Synthesis
@@ -66,9 +65,7 @@ global: $(B)/global.odb
 $(B)/global.odb: $(B)/pdn.odb $(B)/global.inputs
 	$(OPENROAD) flow/place.tcl 2>&1 | tee $(B)/logs/global.log
 
-scan: $(B)/scan.odb
-$(B)/scan.odb: $(B)/global.odb $(B)/scan.inputs
-	$(OPENROAD) flow/scan.tcl 2>&1 | tee $(B)/logs/scan.log
+# scan stitching in flow/backend.mk
 
 place: $(B)/place.odb
 $(B)/place.odb: $(B)/scan.odb $(B)/place.inputs
@@ -111,15 +108,16 @@ endef
 ci:
 	$(call steps,check-model bench place check-constraints check-floorplan early,ci)
 
+include flow/backend.mk
 include signoff/checks.mk
 
-# Every level from its sources to sign-off. The flow ends at placement for
-# now, so the checks on the routed database and the GDS fail.
-signoff-run:
-	signoff run $(SIGNOFF_CONFIG)
+# Every level from its sources to the GDS, then the whole sign-off and our own
+# checks. It takes hours and runs outside CI.
+signoff-run: $(B)/final.gds
+	signoff run $(SIGNOFF_CONFIG) -j 8 --out build/signoff/stylus
 
 signoff:
-	$(call steps,check-model bench place check-constraints check-floorplan early signoff-run,signoff)
+	$(call steps,check-model bench place check-constraints check-floorplan early finish scan-sim signoff-run checks,signoff)
 
 clean:
 	rm -rf $(B) build/signoff

@@ -70,6 +70,8 @@ Units
 
 .. include:: units/floorplan.rst
 
+.. include:: units/backend.rst
+
 .. include:: units/model.rst
 
 .. include:: units/verification.rst

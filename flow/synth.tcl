@@ -53,6 +53,11 @@ foreach lib $slow_libs {
 }
 setundef -zero
 abc -script $abc_script {*}$liberty_args {*}$dont_use_args -D $clock_period_ps
+
+# ABC leaves inverters and buffers on constants, which would reach the tie
+# cells as constant outputs
+opt_expr
+opt_clean
 splitnets
 opt_clean -purge
 hilomap -singleton -hicell {*}$tie_high -locell {*}$tie_low

@@ -40,14 +40,14 @@ Scan chains
 Synthesis maps every flop to ``sg13g2_sdfrbpq_1`` and leaves ``SCE`` and
 ``SCD`` open. The stitch script finds each scan flop's clock by tracing its
 ``CLK`` pin back through buffers, clock gates and the clock pad to a port. The
-flops of ``core_clk`` and ``afe_clk`` go on the chains, and the 145 flops of
+flops of ``core_clk`` and ``afe_clk`` go on the chains, and the 143 flops of
 ``tck`` (TAP and boundary register) stay off them with ``SCE`` and ``SCD`` on a
 tie-low cell of their own. A flop on any other clock, or on a falling edge of a
 scan clock, stops the script, since the chains have no rule for it.
 
-With 8,305 flops on six chains, each chain holds 1,384 or 1,385 flops, so the
-lengths differ by one flop, 0.07% against the specification's 2%. One load of
-the chains at the 25 MHz shift clock takes 1,385 x 40 ns = 55.4 us.
+With six bins the chains hold 7,216 flops, 1,202 or 1,203 on each chain, so
+the lengths differ by one flop, 0.08% against the specification's 2%. One load
+of the chains at the 25 MHz shift clock takes 1,203 x 40 ns = 48.1 us.
 
 .. list-table::
    :header-rows: 1
@@ -60,32 +60,32 @@ the chains at the 25 MHz shift clock takes 1,385 x 40 ns = 55.4 us.
    * - 0
      - ``afe_data[0]``
      - ``afe_ctl_clk``
-     - 1,384
+     - 1,202
      - 23
    * - 1
      - ``afe_data[1]``
      - ``afe_ctl_data``
-     - 1,384
+     - 1,203
      - 24
    * - 2
      - ``afe_data[2]``
      - ``afe_ctl_strobe``
-     - 1,384
+     - 1,203
      - 24
    * - 3
      - ``afe_data[3]``
      - ``spi_miso``
-     - 1,384
-     - 25
+     - 1,202
+     - 24
    * - 4
      - ``afe_data[4]``
      - ``host_irq``
-     - 1,384
-     - 23
+     - 1,203
+     - 24
    * - 5
      - ``afe_data[5]``
      - ``gpio[0]``
-     - 1,385
+     - 1,203
      - 24
 
 The order follows the placement. The flops of each clock are sorted along
@@ -118,10 +118,10 @@ every clock gate's ``SCE`` is on ``scan_en`` (``scan_mode`` AND the
 ``afe_frame`` pad), and the script stops if a clock gate is not. The
 functional case analysis makes ``scan_en`` a constant, so the placement and
 clock-tree repair lift it for their electrical repair, and the net ends up
-behind a buffer tree instead of driving 8,300 pins.
+behind a buffer tree instead of driving 7,300 pins.
 
 ``reports/scan_chains.txt`` gives each chain's length, lockup latches and the
-wire between its flops (about 33 mm a chain, estimated from placement).
+wire between its flops (about 28 mm a chain, estimated from placement).
 ``reports/scan_order.txt`` lists every chain in shift order.
 
 Scan shift simulation
@@ -155,13 +155,13 @@ Clock trees
      - sinks
      - notes
    * - ``core_clk``
-     - about 8,160 flops, 10 SRAM clock nets, the clock gates
+     - about 7,070 flops, 8 SRAM clock nets, 90 clock gates
      - one tree from the east pad, every gate and SRAM on it
    * - ``afe_clk``
      - 149 flops, 8 clock gates
      - AFE receiver at the west edge
    * - ``tck``
-     - 145 flops
+     - 143 flops
      - TAP and boundary register, around three sides of the ring
 
 Every buffer of the kit has a fanout limit of 8, the tree's own included, so
@@ -179,7 +179,8 @@ longer side until each part fits, and give each part its own copy of the gate
 at the part's centre. On one placement the registers of ``core_clk`` arrived
 between 2.47 and 3.71 ns at the slow corner without the copies and between
 2.51 and 2.96 ns with them, and hold repair needed 437 buffers instead of
-1,261. The first pass made 90 copies.
+1,261. With six bins the script made 78 copies, and the registers arrive
+between 2.49 and 3.08 ns.
 
 The tree builder also leaves out the buffers of short H-tree branches, so the
 root of a compact gated tree can drive 16 buffers. The script splits such
@@ -187,7 +188,7 @@ loads into groups of 8 behind copies of the driving buffer, and it stops if
 any signal or clock net still has more than 8 loads after repair.
 
 The SRAM clock pins hang at the clock gates' depth and arrive about 0.55 ns
-before the mean of the registers. We leave that offset, because it goes to the
+before the mean of the registers (2.07 to 2.26 ns against 2.72 ns). We leave that offset, because it goes to the
 read path, the tightest one at the macros: 7.5 ns less 0.225 ns of
 uncertainty leaves 7.28 ns, of which ``A_DOUT`` takes 5.47 ns at the slow
 corner, the scan-mode mux in the wrapper 0.6 ns and the read register's setup
@@ -210,8 +211,9 @@ there. Over the SRAMs only Metal5 is free, between the grid's 2 um stripes.
 
 The global step stops on any overflow, and writes ``groute_failed.odb`` with
 the congestion report for diagnosis. It also stops when setup after global
-routing is worse than -1.0 ns, since that much comes from placement and not
-from sizing. Otherwise it repairs design rules and timing with the global
+routing is worse than -3.0 ns. A placement with slice cells behind their
+macro gave -9.3 ns, with wires of a few millimetres around the macros, which
+no sizing can mend, while a few missing logic levels are left to repair. Otherwise it repairs design rules and timing with the global
 routes' parasitics, inserts antenna diodes (``sg13g2_antennanp``) with a 10%
 margin on the ratio, and writes ``groute.odb``. Detailed routing starts only
 from a database that holds global routes and has setup better than -0.3 ns,
@@ -244,21 +246,52 @@ band outside it and the notch:
      - 35% to 60%
      - 25% to 75%
 
-Metal fill on Metal1 to TopMetal2 is placed in the database by
-``density_fill`` with the platform's rules, so the GDS and the database agree.
-The notch's obstructions are removed first, because the windows over the notch
-need fill too. The fill there is a placeholder that the analog group replaces
-with its own block. The seal ring exists in the GDS only and ends 36.4 um
-inside the die's edge, so a 40 um band along the edge is kept clear of fill.
+All fill is added to the GDS alone, by ``flow/finish_fill.drc`` in KLayout,
+after the seal ring. The database cannot hold Activ and GatPoly, and the
+platform's metal fill in the database (2 x 5 um shapes kept 1 um from every
+wire) left Metal1 at 33% and Metal2 at 20% of the die, because it finds no
+room between the routed wires. The fill covers the notch too, since every
+800 um window over it must reach the minimum. That fill is a placeholder,
+which the analog group replaces with its own block. The seal ring ends
+36.4 um inside the die's edge, so no fill comes within 40 um of the edge.
 
-The database cannot hold Activ and GatPoly, so their fill is added to the GDS
-by ``flow/finish_fill.drc`` in KLayout, with the kit's fill patterns (3.4 um
-Activ squares on a 5 um pitch, 5 x 1.4 um GatPoly bars). Sizing every cell's
-own Activ, GatPoly and contacts for the keep-out takes most of a run on a die
-this size, so the keep-out is each cell's box grown by 1.5 um, which covers the
-largest distance of the kit's fill rules. On the first pass about 1.6 mm2 of
-the die lay outside the cells, and the fill put 0.69 mm2 of Activ and
-0.42 mm2 of GatPoly there.
+Activ and GatPoly fill uses the kit's patterns (3.4 um Activ squares on a
+5 um pitch, 5 x 1.4 um GatPoly bars) and stays 1.5 um outside every cell's
+box. The box stands in for the cell's own Activ, GatPoly, contacts and wells,
+which would take most of the run to size one by one, and 1.5 um covers the
+largest keep-out of the kit's fill rules (AFil.i). Metal fill keeps 0.45 um
+from drawn metal, a little over MFil.c, and stays off the SRAMs and the bond
+pads. It uses 3.5 um squares on a 4.1 um pitch, which is 73% where nothing
+else is, under the 75% allowed in any window. On Metal1 and Metal2 the gaps
+between wires also take 0.8 um squares on a 1.3 um pitch. TopMetal1 and
+TopMetal2 take the kit's 5 x 10 um shapes, 3 um from drawn metal.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - share of the die after fill (first pass)
+   * - Activ
+     - 41.2%
+   * - GatPoly
+     - 15.9%
+   * - Metal1
+     - 50.2%
+   * - Metal2
+     - 48.5%
+   * - Metal3
+     - 51.4%
+   * - Metal4
+     - 54.6%
+   * - Metal5
+     - 54.5%
+   * - TopMetal1
+     - 50.3%
+   * - TopMetal2
+     - 46.0%
+
+GatPoly comes out less than one point above its minimum. The windows of
+800 um are not measured by the flow, only by sign-off.
 
 The GDS is streamed by KLayout from the final DEF with the cells' GDS from
 the platform and the SRAMs' from the kit. The seal ring is the kit's cell
@@ -272,9 +305,14 @@ ECO
 An ECO starts from ``route.odb`` of the frozen design, which make rebuilds
 unchanged, and runs in ``build/eco/<name>``. ``make eco ECO=<name>`` sources
 ``eco/<name>/edits.tcl`` if there is one, a plain script of database edits,
-and then repairs setup and hold on extracted parasitics. Only new and resized
+and then repairs design rules, setup and hold on the parasitics that the
+routing stage extracted (``route.spef``). Extracting them again in the ECO's
+session would drop the router's patches from the wires that it keeps, and the
+next routing pass then found over 500,000 violations. Only new and resized
 cells move: the others are locked while the placer legalizes. Every net whose
-pins changed or whose cells moved loses its wires and is routed again, and the
-antenna rounds follow as in routing. The finishing stage then writes the ECO's
+pins changed or whose cells moved loses its wires and is routed again. So do
+the nets of the SRAMs and pads, because the router leaves diagonal jogs at
+their off-grid pins and refuses to read them back (DRT-1010). The antenna
+rounds follow as in routing, and the finishing stage then writes the ECO's
 own final files, which its sign-off configuration reads together with the
 frozen design's database as the start of its ``[frozen]`` checks.

@@ -184,22 +184,3 @@ them for more than 50 um (the kit's TM2.bR). The ring and each strap pair keep
 exactly 5 um, and neighbouring pairs are 103 um apart. The straps stop at the
 notch's obstruction and connect to the ring elsewhere. Signals use Metal1 to
 Metal5 only.
-
-Scan chains
-~~~~~~~~~~~
-
-The six scan chains are stitched after global placement. The flops of
-``afe_clk`` and of ``core_clk`` are each put in order along 60 um bands that
-run across the core alternately west to east and back. Every chain gets an
-equal share of the ``afe_clk`` flops first and then ``core_clk`` flops, so that
-the lengths differ by one flop at most. Chain k runs from the pad of
-``afe_data[k]`` to the scan-out mux of its pad. Its first flops sit in the AFE
-receiver next to the scan input pads, so the path from a scan input is timed
-like the AFE bus in the functional mode. A lockup latch, open while
-``afe_clk`` is low, sits where the chain changes to ``core_clk``. No chain ends
-on the first stage of a synchronizer. The flops of the TAP and the boundary
-register stay off the chains and have their scan pins tied low.
-
-The scan enable and the scan mode are constant in every mode's constraints, so
-the electrical repair after placement lifts the case analysis. Otherwise
-``scan_en`` would stay a single net with one pin on every flop.

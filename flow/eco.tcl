@@ -1,0 +1,126 @@
+# ECO on the routed database: scripted edits, timing repair and incremental routing
+source flow/settings.tcl
+set_thread_count $threads
+
+read_lef $tech_lef
+foreach lef $lef_files {
+  read_lef $lef
+}
+define_corners slow fast
+foreach lib $slow_libs {
+  read_liberty -corner slow $lib
+}
+foreach lib $fast_libs {
+  read_liberty -corner fast $lib
+}
+read_db $::env(ECO_BASE)
+set block [ord::get_db_block]
+
+package require json
+set handle [open design.json]
+set sdc_files [dict get [json::json2dict [read $handle]] flow sdc]
+close $handle
+set ::clock_tree_built 1
+foreach sdc $sdc_files {
+  read_sdc $sdc
+}
+
+source $platform_dir/setRC.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $dont_use_cells
+set diode sg13g2_antennanp
+
+# Parasitics of the routed design, from the SPEF that the routing stage wrote
+# next to its database. Extracting here would drop the router's patches from
+# the wires that the ECO keeps, and the next routing pass would find them all
+# too small.
+foreach corner {slow fast} {
+  read_spef -corner $corner [file rootname $::env(ECO_BASE)].spef
+}
+
+# The design as it stands: masters, places and each net's pins
+foreach inst [$block getInsts] {
+  set before_master([$inst getName]) [[$inst getMaster] getName]
+  set before_place([$inst getName]) [$inst getLocation]
+}
+foreach net [$block getNets] {
+  set before_pins([$net getName]) [lsort [lmap iterm [$net getITerms] {$iterm getId}]]
+}
+
+# Edits
+global_route -start_incremental
+if {[info exists ::env(ECO_SCRIPT)]} {
+  source $::env(ECO_SCRIPT)
+}
+repair_design
+repair_timing -setup -setup_margin 0.02
+repair_timing -hold -hold_margin 0.03
+
+# Only new and resized cells move. The rest are locked while the placer
+# legalizes and placed again after it.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[info exists before_master($name)] && $before_master($name) eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Wires of every net whose pins changed or whose cells moved are routed
+# again. So are the nets of the SRAMs and pads: the router leaves diagonal
+# jogs at their off-grid pins, which it refuses to read back (DRT-1010).
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set name [$net getName]
+  set changed [expr {![info exists before_pins($name)]
+    || $before_pins($name) ne [lsort [lmap iterm [$net getITerms] {$iterm getId}]]}]
+  foreach iterm [$net getITerms] {
+    set inst_name [[$iterm getInst] getName]
+    if {![info exists before_place($inst_name)] || $before_place($inst_name) ne [[$iterm getInst] getLocation]
+        || [[[$iterm getInst] getMaster] isBlock] || [[[$iterm getInst] getMaster] isPad]} {
+      set changed 1
+    }
+  }
+  if {$changed && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
+  }
+}
+puts "eco: $rerouted nets to route again"
+global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
+
+# Detailed routing, with antenna repair as in the routing stage
+detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1
+for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
+  repair_antennas $diode -iterations 1
+  detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1
+}
+check_antennas -report_file $report_dir/eco_antennas.txt
+if {![design_is_routed]} {
+  error "eco: nets are left unrouted"
+}
+write_db $build_dir/eco.odb
+
+# Timing after the ECO
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/eco.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $build_dir/eco.spef
+}
+foreach corner {slow fast} {
+  report_checks -path_delay max -scenes $corner -format slack_only
+  report_checks -path_delay min -scenes $corner -format slack_only
+}
+report_tns -max -digits 3
+report_tns -min -digits 3

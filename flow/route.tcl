@@ -1,0 +1,144 @@
+# Routing, ROUTE_STEP global (with repair and diodes) or detail
+source flow/settings.tcl
+set_thread_count $threads
+set step $::env(ROUTE_STEP)
+
+read_lef $tech_lef
+foreach lef $lef_files {
+  read_lef $lef
+}
+define_corners slow fast
+foreach lib $slow_libs {
+  read_liberty -corner slow $lib
+}
+foreach lib $fast_libs {
+  read_liberty -corner fast $lib
+}
+read_db [expr {$step eq "global" ? "$build_dir/cts.odb" : "$build_dir/groute.odb"}]
+
+package require json
+set handle [open design.json]
+set sdc_files [dict get [json::json2dict [read $handle]] flow sdc]
+close $handle
+set ::clock_tree_built 1
+foreach sdc $sdc_files {
+  read_sdc $sdc
+}
+
+source $platform_dir/setRC.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $dont_use_cells
+set diode sg13g2_antennanp
+
+# Worst paths to a file, slack by group and corner to the log
+proc slack_summary {label} {
+  global report_dir
+  report_checks -path_delay max -scenes slow -group_path_count 5 -fields {slew cap fanout} -digits 3 \
+    > $report_dir/${label}_setup.txt
+  report_checks -path_delay min -scenes fast -group_path_count 5 -fields {slew cap fanout} -digits 3 \
+    > $report_dir/${label}_hold.txt
+  foreach corner {slow fast} {
+    report_checks -path_delay max -scenes $corner -format slack_only
+    report_checks -path_delay min -scenes $corner -format slack_only
+  }
+  report_worst_slack -max -digits 3
+  report_tns -max -digits 3
+  report_worst_slack -min -digits 3
+  report_tns -min -digits 3
+}
+
+if {$step eq "global"} {
+
+  # Global routing
+  # Metal2 carries the pins and most short wires, and crowding it slows the
+  # detailed router most, so it keeps the least of its capacity.
+  foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  pin_access
+  if {[catch {
+    global_route -congestion_iterations 50 -congestion_report_file $report_dir/groute_congestion.rpt -verbose
+  } message]} {
+    write_db $build_dir/groute_failed.odb
+    error "route: global routing failed (see the congestion report): $message"
+  }
+  estimate_parasitics -global_routing
+  slack_summary groute_start
+
+  # Setup this far from met has come from the placement (slice cells behind
+  # their macro, with wires of millimetres around it), which repair cannot
+  # mend, so the stage stops before it. Missing a few logic levels' worth is
+  # left to repair.
+  set start_limit -3.0
+  tee -variable worst -quiet {report_worst_slack -max -digits 3}
+  regexp {worst slack max (\S+)} $worst -> wns
+  if {$wns < $start_limit} {
+    write_db $build_dir/groute_failed.odb
+    error "route: setup WNS $wns ns after global routing, below $start_limit ns"
+  }
+
+  # Repair with the global routes' parasitics
+  repair_design
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $report_dir/groute_congestion.rpt
+
+  estimate_parasitics -global_routing
+  repair_timing -setup -setup_margin 0.05 -repair_tns 100
+  repair_timing -hold -hold_margin 0.05
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $report_dir/groute_congestion.rpt
+
+  # Antenna diodes on the global routes
+  repair_antennas $diode -iterations 5 -ratio_margin 10
+  check_placement -verbose
+
+  estimate_parasitics -global_routing
+  slack_summary groute
+  write_guides $build_dir/route.guide
+  write_db $build_dir/groute.odb
+
+} else {
+
+  # Detailed routing starts only from a clean global route with setup nearly
+  # met. Global-route parasitics read about half a nanosecond worse than the
+  # extracted ones, hence the limit.
+  set wns_limit -0.3
+  if {![grt::have_routes]} {
+    error "route: the database holds no global routes"
+  }
+  estimate_parasitics -global_routing
+  tee -variable worst -quiet {report_worst_slack -max -digits 3}
+  regexp {worst slack max (\S+)} $worst -> wns
+  if {$wns < $wns_limit} {
+    error "route: setup WNS $wns ns at global route, below $wns_limit ns"
+  }
+
+  # Detailed routing
+  detailed_route \
+    -output_drc $report_dir/route_drc.rpt \
+    -output_maze $build_dir/route_maze.log \
+    -drc_report_iter_step 10 \
+    -verbose 1
+
+  # Antennas left by the router get diodes and a second routing pass
+  for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
+    repair_antennas $diode -iterations 1
+    detailed_route -output_drc $report_dir/route_drc.rpt -verbose 1
+  }
+  check_antennas -report_file $report_dir/route_antennas.txt
+  if {![design_is_routed]} {
+    error "route: nets are left unrouted"
+  }
+  write_db $build_dir/route.odb
+
+  # Timing on extracted parasitics, which the timer takes only from a SPEF
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $build_dir/route.spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $build_dir/route.spef
+  }
+  slack_summary route
+}
