@@ -45,7 +45,7 @@ Area is standard-cell area without the macros.
      - 52.6%
 
    * - r03
-     - placement of c6cb82b, back end of 0f1e2d3
+     - placement of c6cb82b, back end of 285c90d
      - GDS, whole sign-off
      - -2.074
      - -13.27

@@ -45,9 +45,11 @@ start are open; every known miss is listed with its figure in
 | scan | six chains within 2% | 6 chains of 1,202 or 1,203 flops, 6 lockup latches; shift simulation passed on the final netlist | r03 |
 
 Runs: r01 and r02 are placements of commits ca01235 (working tree, eight
-bins) and c6cb82b; r03 is the first routed chip and whole sign-off run, made
-from the placement of c6cb82b with the back-end scripts of this commit's
-parent history (see `runs/r03_first_routed.rst`).
+bins) and c6cb82b. r03 is the first routed chip and whole sign-off run: the
+placement of c6cb82b taken through the back-end scripts committed in 285c90d,
+judged with the sign-off configuration of d8fd5f2 (see
+`runs/r03_first_routed.rst`). The bench, coverage and mutant figures are from
+bd02812, which r03 ran.
 
 The chip is flat, so there is no timing across levels to add.
 
