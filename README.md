@@ -47,7 +47,7 @@ start are open; every known miss is listed with its figure in
 Runs: r01 and r02 are placements of commits ca01235 (working tree, eight
 bins) and c6cb82b. r03 is the first routed chip and whole sign-off run: the
 placement of c6cb82b taken through the back-end scripts committed in 285c90d,
-judged with the sign-off configuration of d8fd5f2 (see
+judged with the sign-off configuration as it stood before d8fd5f2 (see
 `runs/r03_first_routed.rst`). The bench, coverage and mutant figures are from
 bd02812, which r03 ran.
 
