@@ -93,6 +93,9 @@ What failed, by cause:
 
 Fixes made after this run: the sign-off now reads the synthesized netlist
 with the scan pins tied low (``synth_tied.v``); on the same layout equiv then
-passed 6 of 6 and structure 7 of 7. The lockup latches are listed and the
+passed 6 of 6 and structure 7 of 7, and gatesim on the synthesized netlist
+failed only as the final netlist does: from random starts 2 and 3 the bench's
+launch check on ``afe_ctl`` fires once in each run, as the closing reset is
+released. The lockup latches are listed and the
 planted fault names its item. The timing, clock, electrical, routing and DRC
 misses are open and listed in ``signoff/pending``.
