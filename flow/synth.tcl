@@ -17,6 +17,12 @@ read_slang --top $design --keep-hierarchy --ignore-assertions {*}$rtl_files
 setattr -unset init
 hierarchy -check -top $design
 
+# The Booth stage is folded into its units, so that the constant bits of
+# their operands propagate into it
+setattr -mod -set keep_hierarchy 1 *
+setattr -mod -unset keep_hierarchy booth_partial*
+flatten
+
 # Coarse and fine synthesis, unit hierarchy kept
 synth -top $design -run :fine
 synth -top $design -run fine:check -noabc -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
