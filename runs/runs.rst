@@ -56,5 +56,17 @@ Area is standard-cell area without the macros.
      - 1,101,560
      - 59.3%
 
+   * - r04
+     - ec3a35c
+     - clock trees
+     - +0.05 (after the tree, placement estimates)
+     - 0
+     - +0.05
+     - 0
+     - not run
+     - 57,593
+     - 908,454
+     - 51.7%
+
 Records: ``r01_eight_bins.rst``, ``r02_six_bins.rst``,
-``r03_first_routed.rst``.
+``r03_first_routed.rst``, ``r04_folded_booth.rst``.
