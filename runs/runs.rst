@@ -59,9 +59,9 @@ Area is standard-cell area without the macros.
    * - r04
      - ec3a35c
      - clock trees
-     - +0.05 (after the tree, placement estimates)
+     - none negative (tree stage's report)
      - 0
-     - +0.05
+     - none negative
      - 0
      - not run
      - 57,593
