@@ -69,9 +69,10 @@ First review
    * - 7
      - A strip of two slices is too low and too dense with 40 um halos.
      - serious
-     - Strip height from the slices' area at 65% plus 20 um halos (about
-       240 um).
-     - first placement (density and congestion maps)
+     - Strip height from the slices' area at 65% plus 20 um halos. The plan's
+       240 um could not hold slices of the synthesized size, so the strips
+       are 300 um and the south-west column ends at 859 um.
+     - placements r02 and r04 (density and congestion maps in runs)
    * - 8
      - A 3% uncertainty on ``tck`` leaves about 1 ns for the boundary outputs
        in tap mode.
