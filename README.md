@@ -30,9 +30,9 @@ start are open; every known miss is listed with its figure in
 |---|---|---|---|
 | clock | 7.5 ns (133.33 MHz), every mode at both corners | func setup -2.07 ns at the slow corner (BIST bus into the far macros), +1.86 ns typical, +2.05 ns fast; other modes in `signoff/pending` | r03 |
 | hold | every mode at both corners, shift included | -0.072 ns in func at the fast corner, -1.16 ns in shift | r03 |
-| cells | about 32,000 (ceiling 64,000) | 61,330 synthesized with six bins (59,751 logic cells) | r03 |
+| cells | about 32,000 (ceiling 64,000) | 61,330 synthesized with six bins (59,751 logic cells); 57,593 placed without synthesis buffers after the Booth stage was folded | r03; r04 |
 | bins | 6 to 10, planned 8 | 6 | r01, r02 |
-| utilization over the L-shaped core | 52% at RTL freeze | 52.6% at the floorplan, 59.3% routed | r02, r03 |
+| utilization over the L-shaped core | 52% at RTL freeze | 52.6% at the floorplan (r02), 59.3% routed (r03), 51.7% at the floorplan (r04) | r02, r03, r04 |
 | throughput | one solution per window, at most 32,768 cycles | 32,767.7 cycles (bench `workload`) | r03 |
 | report latency | at most 2,048 cycles | 1,154 cycles (bench `workload`) | r03 |
 | IR drop | 1.6% at the heavier workload | 1.105% (VSS), 1.063% (VDD) at 87.4 mW | r03 |
@@ -49,7 +49,8 @@ bins) and c6cb82b. r03 is the first routed chip and whole sign-off run: the
 placement of c6cb82b taken through the back-end scripts committed in 285c90d,
 judged with the sign-off configuration as it stood before d8fd5f2 (see
 `runs/r03_first_routed.rst`). The bench, coverage and mutant figures are from
-bd02812, which r03 ran.
+bd02812, which r03 ran. r04 is a fresh build of ec3a35c through the clock
+trees; it was not routed.
 
 The chip is flat, so there is no timing across levels to add.
 
@@ -77,7 +78,7 @@ on the placed database. Other targets:
 | `make model`, `make check-model` | regenerate the test cases, or compare them with the committed ones |
 | `make bench` | the sign-off's bench check |
 | `make early` | `signoff run --early` on the placed database |
-| `make signoff` | every level from a clean checkout to GDS and the whole sign-off (open: stops after placement today) |
+| `make signoff` | every stage from a clean checkout to the GDS, the scan shift simulation, the whole sign-off and our own checks (hours; it has not yet run end to end in one go) |
 
 `build/` holds every result and is never committed.
 
