@@ -58,10 +58,10 @@ Area is standard-cell area without the macros.
 
    * - r04
      - ec3a35c
-     - clock trees
-     - none negative (tree stage's report)
-     - 0
-     - none negative
+     - global route
+     - +0.065 after repair (-0.400 before)
+     - 0 (-10.35 before)
+     - +0.036 after repair (-0.249 before)
      - 0
      - not run
      - 57,593

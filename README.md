@@ -49,8 +49,9 @@ bins) and c6cb82b. r03 is the first routed chip and whole sign-off run: the
 placement of c6cb82b taken through the back-end scripts committed in 285c90d,
 judged with the sign-off configuration as it stood before d8fd5f2 (see
 `runs/r03_first_routed.rst`). The bench, coverage and mutant figures are from
-bd02812, which r03 ran. r04 is a fresh build of ec3a35c through the clock
-trees; it was not routed.
+bd02812, which r03 ran. r04 is a fresh build of ec3a35c through global routing: no overflow, and
+after repair setup +0.065 ns and hold +0.036 ns on global-route parasitics;
+it was not routed in detail.
 
 The chip is flat, so there is no timing across levels to add.
 
