@@ -1,5 +1,5 @@
 r04: Booth stage folded, a fresh build to global route
-=====================================================
+======================================================
 
 The clock-tree stage of the committed flow stopped on r03's netlist with a
 net over the kit's fanout limit of 8:
