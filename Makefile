@@ -114,7 +114,7 @@ include signoff/checks.mk
 # Every level from its sources to the GDS, then the whole sign-off and our own
 # checks. It takes hours and runs outside CI.
 signoff-run: $(B)/final.gds
-	signoff run $(SIGNOFF_CONFIG) -j 8 --out build/signoff/stylus
+	signoff run $(SIGNOFF_CONFIG) -j 8 --record --out build/signoff/stylus
 
 signoff:
 	$(call steps,check-model bench place check-constraints check-floorplan early finish scan-sim signoff-run checks,signoff)

@@ -39,6 +39,19 @@ set_output_delay -clock core_clk -min 0.0 [get_ports {afe_ctl_clk afe_ctl_data a
 set_max_delay 7.5 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks tck]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks tck]
 
+# afe_clk and core_clk registers
+# While the chains shift, the scan enable is high under case analysis and every
+# scan flop takes SCD, so the D pins of registers fed across afe_clk and
+# core_clk (the AFE FIFO's Gray pointer synchronizers and its read side) take
+# nothing in this mode. Their hold checks, which the skew between the two trees
+# sets, are left out; the scan paths across the two clocks keep theirs, and the
+# crossing keeps its setup bound.
+# The lockup latches are no flops, so their D pins keep the check.
+set core_d_pins [get_pins -of_objects [all_registers -clock core_clk -edge_triggered -cells] -filter "name == D"]
+set afe_d_pins [get_pins -of_objects [all_registers -clock afe_clk -edge_triggered -cells] -filter "name == D"]
+set_false_path -hold -from [get_clocks afe_clk] -to $core_d_pins
+set_false_path -hold -from [get_clocks core_clk] -to $afe_d_pins
+
 # clock tree built
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]

@@ -3,12 +3,24 @@
 # save_image needs a display
 export QT_QPA_PLATFORM := offscreen
 
-.PHONY: scan cts groute route finish eco scan-sim
+.PHONY: scan cts groute route eco finish scan-sim
+
+# Every stage before the ECO repairs in the functional mode, and the test
+# modes follow with a repair each
+TEST_MODES := capture tap shift bist
+MODE_SDC := $(foreach mode,func $(TEST_MODES),constraints/$(mode).sdc) $(wildcard constraints/*.tcl)
+
+define repair_modes
+	for mode in $(TEST_MODES) func; do \
+	  REPAIR_MODE=$$mode REPAIR_DB=$(1) $(OPENROAD) flow/repair_mode.tcl 2>&1 | tee $(B)/logs/$(2)_$$mode.log; \
+	done
+endef
 
 $(eval $(call inputs,scan,$(SETTINGS) flow/scan_stitch.tcl))
-$(eval $(call inputs,cts,$(SETTINGS) $(SDC) flow/cts.tcl))
-$(eval $(call inputs,groute,$(SETTINGS) $(SDC) flow/route.tcl))
+$(eval $(call inputs,cts,$(SETTINGS) $(MODE_SDC) flow/cts.tcl flow/repair_mode.tcl))
+$(eval $(call inputs,groute,$(SETTINGS) $(MODE_SDC) flow/route.tcl flow/repair_mode.tcl))
 $(eval $(call inputs,route,$(SETTINGS) $(SDC) flow/route.tcl))
+$(eval $(call inputs,eco,$(SETTINGS) $(MODE_SDC) flow/eco.tcl))
 $(eval $(call inputs,finish,$(SETTINGS) flow/finish.tcl flow/finish_fill.drc))
 
 # Scan chains in placement order, after global placement
@@ -20,33 +32,34 @@ $(B)/scan.odb: $(B)/global.odb $(B)/scan.inputs
 cts: $(B)/cts.odb
 $(B)/cts.odb: $(B)/place.odb $(B)/cts.inputs
 	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(B)/logs/cts.log
+	$(call repair_modes,$@,cts)
 
 # Global routing stops on overflow, so detailed routing starts only from a
 # clean global route
 groute: $(B)/groute.odb
 $(B)/groute.odb: $(B)/cts.odb $(B)/groute.inputs
 	ROUTE_STEP=global $(OPENROAD) flow/route.tcl 2>&1 | tee $(B)/logs/groute.log
+	$(call repair_modes,$@,groute)
 
 route: $(B)/route.odb
 $(B)/route.odb: $(B)/groute.odb $(B)/route.inputs
 	ROUTE_STEP=detail $(OPENROAD) flow/route.tcl 2>&1 | tee $(B)/logs/route.log
 
+# Repair on the extracted parasitics of the routed design, one mode after
+# the other. A mode with nothing to repair leaves the database as it is.
+eco: $(B)/eco.odb
+$(B)/eco.odb: $(B)/route.odb $(B)/eco.inputs
+	cp $(B)/route.spef $(B)/eco.spef
+	cp $(B)/route.odb $(B)/eco.odb.new
+	mv $(B)/eco.odb.new $(B)/eco.odb
+	for mode in func $(TEST_MODES) func; do \
+	  ECO_MODE=$$mode $(OPENROAD) flow/eco.tcl 2>&1 | tee $(B)/logs/eco_$$mode.log; \
+	done
+
 # Fillers, metal fill, final netlist and GDS with seal ring and fill
 finish: $(B)/final.gds
-$(B)/final.gds: $(B)/route.odb $(B)/finish.inputs
-	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(B)/logs/finish.log
-
-# ECO on the routed database: make eco ECO=name runs eco/name/edits.tcl (if
-# there is one) and repairs timing, in a build folder of its own
-ECO ?= timing
-ECO_BUILD := build/eco/$(ECO)
-eco:
-	mkdir -p $(ECO_BUILD)/logs
-	FLOW_BUILD=$(ECO_BUILD) ECO_BASE=$(B)/route.odb \
-	  $(if $(wildcard eco/$(ECO)/edits.tcl),ECO_SCRIPT=eco/$(ECO)/edits.tcl) \
-	  $(OPENROAD) flow/eco.tcl 2>&1 | tee $(ECO_BUILD)/logs/eco.log
-	FLOW_BUILD=$(ECO_BUILD) FINISH_DB=$(ECO_BUILD)/eco.odb \
-	  $(OPENROAD) flow/finish.tcl 2>&1 | tee $(ECO_BUILD)/logs/finish.log
+$(B)/final.gds: $(B)/eco.odb $(B)/finish.inputs
+	FINISH_DB=$(B)/eco.odb $(OPENROAD) flow/finish.tcl 2>&1 | tee $(B)/logs/finish.log
 
 # Scan shift simulation on the final netlist
 scan-sim: $(B)/final.gds

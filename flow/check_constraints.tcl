@@ -1,13 +1,7 @@
 # Constraints, placement and supplies of the placed design
 source flow/settings.tcl
 
-read_lef $tech_lef
-foreach lef $lef_files {
-  read_lef $lef
-}
-foreach lib $slow_libs {
-  read_liberty $lib
-}
+read_kit slow
 read_db $build_dir/place.odb
 
 package require json

@@ -5,10 +5,7 @@ set database [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$build_d
 if {![file exists $database]} {
   error "check: no database $database"
 }
-read_lef $tech_lef
-foreach lef $lef_files {
-  read_lef $lef
-}
+read_kit lef
 read_db $database
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

@@ -2,17 +2,7 @@
 source flow/settings.tcl
 set_thread_count $threads
 
-read_lef $tech_lef
-foreach lef $lef_files {
-  read_lef $lef
-}
-define_corners slow fast
-foreach lib $slow_libs {
-  read_liberty -corner slow $lib
-}
-foreach lib $fast_libs {
-  read_liberty -corner fast $lib
-}
+read_kit {slow fast}
 read_db $build_dir/place.odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

@@ -2,13 +2,7 @@
 source flow/settings.tcl
 set_thread_count $threads
 
-read_lef $tech_lef
-foreach lef $lef_files {
-  read_lef $lef
-}
-foreach lib $slow_libs {
-  read_liberty $lib
-}
+read_kit slow
 read_db $build_dir/scan.odb
 
 package require json

@@ -1,41 +1,31 @@
-# ECO on the routed database: scripted edits, timing repair and incremental routing
+# ECO on the routed database in one mode: timing repair and incremental routing
 source flow/settings.tcl
 set_thread_count $threads
+set mode $::env(ECO_MODE)
+set database $build_dir/eco.odb
 
-read_lef $tech_lef
-foreach lef $lef_files {
-  read_lef $lef
-}
-define_corners slow fast
-foreach lib $slow_libs {
-  read_liberty -corner slow $lib
-}
-foreach lib $fast_libs {
-  read_liberty -corner fast $lib
-}
-read_db $::env(ECO_BASE)
+read_kit {slow fast}
+read_db $database
 set block [ord::get_db_block]
 
-package require json
-set handle [open design.json]
-set sdc_files [dict get [json::json2dict [read $handle]] flow sdc]
-close $handle
 set ::clock_tree_built 1
-foreach sdc $sdc_files {
-  read_sdc $sdc
-}
+read_sdc constraints/$mode.sdc
 
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use_cells
 set diode sg13g2_antennanp
 
-# Parasitics of the routed design, from the SPEF that the routing stage wrote
-# next to its database. Extracting here would drop the router's patches from
-# the wires that the ECO keeps, and the next routing pass would find them all
-# too small.
+# Parasitics of the routed design, from the SPEF written next to the
+# database. Extracting here would drop the router's patches from the wires
+# that the ECO keeps, and the next routing pass would find them all too small.
 foreach corner {slow fast} {
-  read_spef -corner $corner [file rootname $::env(ECO_BASE)].spef
+  read_spef -corner $corner $build_dir/eco.spef
+}
+puts "eco: $mode before repair"
+foreach corner {slow fast} {
+  report_checks -path_delay max -scenes $corner -format slack_only
+  report_checks -path_delay min -scenes $corner -format slack_only
 }
 
 # The design as it stands: masters, places and each net's pins
@@ -47,14 +37,34 @@ foreach net [$block getNets] {
   set before_pins([$net getName]) [lsort [lmap iterm [$net getITerms] {$iterm getId}]]
 }
 
-# Edits
+# Repair
 global_route -start_incremental
-if {[info exists ::env(ECO_SCRIPT)]} {
-  source $::env(ECO_SCRIPT)
-}
 repair_design
 repair_timing -setup -setup_margin 0.02
 repair_timing -hold -hold_margin 0.03
+
+# A mode that needed nothing leaves the database as it was. Pin swaps and
+# removed buffers change no master, so the nets' pins are compared too.
+set edited 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![info exists before_master($name)] || $before_master($name) ne [[$inst getMaster] getName]} {
+    incr edited
+  }
+}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {![info exists before_pins($name)] || $before_pins($name) ne [lsort [lmap iterm [$net getITerms] {$iterm getId}]]} {
+    incr edited
+  }
+}
+if {[llength [$block getInsts]] != [array size before_master]} {
+  incr edited
+}
+puts "eco: $mode, $edited cells or nets changed"
+if {$edited == 0} {
+  exit
+}
 
 # Only new and resized cells move. The rest are locked while the placer
 # legalizes and placed again after it.
@@ -109,7 +119,7 @@ check_antennas -report_file $report_dir/eco_antennas.txt
 if {![design_is_routed]} {
   error "eco: nets are left unrouted"
 }
-write_db $build_dir/eco.odb
+write_db $database
 
 # Timing after the ECO
 define_process_corner -ext_model_index 0 X
@@ -118,9 +128,12 @@ write_spef $build_dir/eco.spef
 foreach corner {slow fast} {
   read_spef -corner $corner $build_dir/eco.spef
 }
+puts "eco: $mode after repair"
 foreach corner {slow fast} {
   report_checks -path_delay max -scenes $corner -format slack_only
   report_checks -path_delay min -scenes $corner -format slack_only
 }
-report_tns -max -digits 3
-report_tns -min -digits 3
+report_checks -path_delay max -scenes slow -group_path_count 3 -fields {slew cap fanout} -digits 3 \
+  > $report_dir/eco_${mode}_setup.txt
+report_checks -path_delay min -scenes fast -group_path_count 3 -digits 3 \
+  > $report_dir/eco_${mode}_hold.txt

@@ -2,10 +2,7 @@
 source flow/settings.tcl
 set_thread_count $threads
 
-read_lef $tech_lef
-foreach lef $lef_files {
-  read_lef $lef
-}
+read_kit lef
 read_db $build_dir/floorplan.odb
 set block [ord::get_db_block]
 

@@ -3,17 +3,7 @@ source flow/settings.tcl
 set_thread_count $threads
 set step $::env(ROUTE_STEP)
 
-read_lef $tech_lef
-foreach lef $lef_files {
-  read_lef $lef
-}
-define_corners slow fast
-foreach lib $slow_libs {
-  read_liberty -corner slow $lib
-}
-foreach lib $fast_libs {
-  read_liberty -corner fast $lib
-}
+read_kit {slow fast}
 read_db [expr {$step eq "global" ? "$build_dir/cts.odb" : "$build_dir/groute.odb"}]
 
 package require json

@@ -128,3 +128,26 @@ set lockup_latch sg13g2_dllrq_1
 set synchronizer_first_stages {*/meta_reg* */stage1_reg*}
 set scan_band 60.0
 set scan_balance_pct 2.0
+
+# Kit views for OpenROAD: the LEFs alone (lef), or with Liberty at the slow
+# corner (slow) or at both as two timing corners (slow fast)
+proc read_kit {corners} {
+  global tech_lef lef_files slow_libs fast_libs
+  read_lef $tech_lef
+  foreach lef $lef_files {
+    read_lef $lef
+  }
+  if {$corners eq "slow"} {
+    foreach lib $slow_libs {
+      read_liberty $lib
+    }
+  } elseif {[llength $corners] == 2} {
+    define_corners {*}$corners
+    foreach lib $slow_libs {
+      read_liberty -corner slow $lib
+    }
+    foreach lib $fast_libs {
+      read_liberty -corner fast $lib
+    }
+  }
+}

@@ -27,12 +27,12 @@ rerun from the stage that it touches.
    * - detailed route
      - ``groute.odb``
      - ``route.odb``
-   * - finishing
-     - ``route.odb``
-     - ``final.odb``, ``final.def``, ``final.v``, ``final.gds``
    * - ECO
-     - ``route.odb`` of the frozen design
-     - ``eco.odb``, then the finishing stage's files, in a folder of its own
+     - ``route.odb``, ``route.spef``
+     - ``eco.odb``, ``eco.spef``
+   * - finishing
+     - ``eco.odb``
+     - ``final.odb``, ``final.def``, ``final.v``, ``final.gds``
 
 Scan chains
 ~~~~~~~~~~~
@@ -197,7 +197,22 @@ corner, the scan-mode mux in the wrapper 0.6 ns and the read register's setup
 After the tree the constraints are read again with ``clock_tree_built`` set.
 Timing is repaired at the slow and the fast corner together, with 0.1 ns of
 setup margin and 0.05 ns of hold margin. The functional mode checks every
-``SCD`` pin, so the shift paths get their hold repair in the same pass.
+``SCD`` pin, so most shift paths get their hold repair in the same pass.
+
+Some paths exist only in a test mode, and the functional repair never sees
+them. The scan outputs at speed in capture mode missed by 1.43 ns after global
+routing of run r04 (a chain's last flop driving its scan-out mux and the pad
+over a long wire), the boundary register's outputs in tap mode by 0.30 ns, and
+the scan inputs in shift mode missed hold by 0.30 ns, since their input delay
+is 0 ns there against 3.5 ns in use. So the clock-tree and global-route stages
+end with one repair session per test mode (capture, tap, shift, bist), each
+with that mode's SDC alone, and then one more in the functional mode
+(``flow/repair_mode.tcl``). On the r04 database after global routing this
+took about 30 s a mode and met setup and hold in every mode (capture 0.065 ns,
+with 4 resized cells and one clone; 7 hold buffers for tap and shift).
+OpenSTA's own multi-mode analysis (``read_sdc -mode``) was tried first and
+dropped, because it left the 10 pF board load out of the test modes' pad
+delays (3.2 ns instead of 5.2 ns for ``afe_ctl_clk`` in capture mode).
 
 Routing
 ~~~~~~~
@@ -302,17 +317,16 @@ I/O fillers, bond pads).
 ECO
 ~~~
 
-An ECO starts from ``route.odb`` of the frozen design, which make rebuilds
-unchanged, and runs in ``build/eco/<name>``. ``make eco ECO=<name>`` sources
-``eco/<name>/edits.tcl`` if there is one, a plain script of database edits,
-and then repairs design rules, setup and hold on the parasitics that the
-routing stage extracted (``route.spef``). Extracting them again in the ECO's
-session would drop the router's patches from the wires that it keeps, and the
-next routing pass then found over 500,000 violations. Only new and resized
-cells move: the others are locked while the placer legalizes. Every net whose
-pins changed or whose cells moved loses its wires and is routed again. So do
-the nets of the SRAMs and pads, because the router leaves diagonal jogs at
-their off-grid pins and refuses to read them back (DRT-1010). The antenna
-rounds follow as in routing, and the finishing stage then writes the ECO's
-own final files, which its sign-off configuration reads together with the
-frozen design's database as the start of its ``[frozen]`` checks.
+The ECO stage repairs the routed chip on the parasitics that the routing
+stage extracted (``route.spef``), in the functional mode, then in each test
+mode, and then in the functional mode again. Extracting them again in the
+ECO's session would drop the router's patches from the wires that it keeps,
+and the next routing pass then found over 500,000 violations. Each session
+repairs design rules, setup and hold for its mode. A mode that changes no cell
+and no net leaves the database as it is. Otherwise only new and resized cells
+move, because the others are locked while the placer legalizes. Every net
+whose pins changed or whose cells moved loses its wires and is routed again.
+So do the nets of the SRAMs and pads, because the router leaves diagonal jogs
+at their off-grid pins and refuses to read them back (DRT-1010). The antenna
+rounds follow as in routing, and the session extracts the parasitics again
+for the next one.

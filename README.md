@@ -76,8 +76,8 @@ on the placed database. Other targets:
 | target | what it does |
 |---|---|
 | `make synth`, `floorplan`, `place` | the flow up to that stage, into `build/flow/` |
-| `make cts`, `groute`, `route`, `finish` | clock trees, routing, and the GDS with seal ring and fill |
-| `make eco ECO=timing` | the scripted timing ECO on the routed database, in `build/eco/` |
+| `make cts`, `groute`, `route` | clock trees and routing, each with a timing repair in every mode |
+| `make eco`, `finish` | the scripted timing ECO on the routed database in every mode, then the GDS with seal ring and fill |
 | `make scan-sim`, `make checks` | the scan shift simulation and our own checks on the final netlist and layout |
 | `make model`, `make check-model` | regenerate the test cases, or compare them with the committed ones |
 | `make bench` | the sign-off's bench check |
