@@ -31,13 +31,14 @@ set_input_delay -clock tck -clock_fall -min 0.0 -add_delay $pad_inputs
 set_output_delay -clock tck -max 40.0 $pad_outputs
 set_output_delay -clock tck -min 0.0 $pad_outputs
 
-# Under EXTEST the core's inputs come from the update stages of the input
-# cells, not from the pads, so a pad input reaches a core_clk or afe_clk
-# register only as a scan input or through a boundary mux that EXTEST turns
-# away. Such a path keeps a bound: the tester's 40 ns after the falling TCK
-# edge, which the crossing bound would count as well, plus one core_clk period.
-set_max_delay 47.5 -ignore_clock_latency -from $pad_inputs -to [get_clocks {core_clk afe_clk}]
-set_false_path -hold -from $pad_inputs -to [get_clocks {core_clk afe_clk}]
+# scan data pins
+# The scan inputs afe_data[5:0] also feed the SCD pins of the chain heads.
+# With the scan enable low no SCD pin takes anything, but the kit's scan flops
+# time SCD whatever SCE holds. Timed from TCK, a scan input's path is a
+# crossing into afe_clk or core_clk that no bound of one core_clk period can
+# hold after 40 ns at the pins, so every SCD pin is held constant in this mode.
+set scan_data_pins [get_pins -of_objects [all_registers -edge_triggered -cells] -filter "name == SCD"]
+set_case_analysis 0 $scan_data_pins
 
 # clock domains
 source $constraints_dir/crossings.tcl

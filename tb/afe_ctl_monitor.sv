@@ -11,28 +11,27 @@ module afe_ctl_monitor (
 
   localparam int WORDS_MAX = 16;
 
+  // Values that processes read from time 0 are given where they are
+  // declared, so they hold whatever the start state of the simulation.
   logic [15:0] received [0:WORDS_MAX-1];
-  int  count;
-  int  bits;
-  logic [15:0] shift;
-  int  launch_errors;
-  int  strobe_errors;
-  realtime last_fall;
-  realtime last_rise;
-  realtime period;
-  logic strobe_before;
+  int  count = 0;
+  int  bits = 0;
+  logic [15:0] shift = '0;
+  int  launch_errors = 0;
+  int  strobe_errors = 0;
+  realtime last_fall = -1.0;
+  realtime last_rise = -1.0;
+  realtime period = 0.0;
+  logic strobe_before = 1'b0;
 
-  initial begin
-    count = 0;
-    bits = 0;
-    shift = '0;
-    launch_errors = 0;
-    strobe_errors = 0;
-    last_fall = -1.0;
-    last_rise = -1.0;
-    period = 0.0;
-    strobe_before = 1'b0;
-  end
+  // Until rst_n has been low once, the pins show the start state of the
+  // netlist, which settles at time 0 and is no launch. The first fall of
+  // rst_n after time 0 arms the checks.
+  bit reset_seen = 1'b0;
+
+  always @(negedge rst_n)
+    if ($realtime > 0.0)
+      reset_seen = 1'b1;
 
   always @(negedge afe_ctl_clk)
     last_fall = $realtime;
@@ -43,7 +42,7 @@ module afe_ctl_monitor (
     if (last_rise >= 0.0)
       period = $realtime - last_rise;
     last_rise = $realtime;
-    if (rst_n === 1'b1) begin
+    if (reset_seen && rst_n === 1'b1) begin
       if (afe_ctl_strobe === 1'b1 && strobe_before !== 1'b1) begin
         if (bits < 16)
           strobe_errors++;
@@ -66,7 +65,7 @@ module afe_ctl_monitor (
     realtime changed;
     changed = $realtime;
     #0.001;
-    if (rst_n === 1'b1 && changed != last_fall)
+    if (reset_seen && rst_n === 1'b1 && changed != last_fall)
       launch_errors++;
   end
 

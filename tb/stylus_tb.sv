@@ -250,6 +250,7 @@ module stylus_tb;
   // checks
 
   task automatic finish_run();
+    check(u_ctl.reset_seen, "rst_n never fell, so the AFE control pins were not checked");
     check(u_ctl.launch_errors == 0, $sformatf("afe_ctl_data or afe_ctl_strobe changed away from the falling edge of afe_ctl_clk %0d times", u_ctl.launch_errors));
     check(miso_in_reset == 0, $sformatf("spi_miso was driven in %0d cycles of reset", miso_in_reset));
     check(irq_in_reset == 0, $sformatf("host_irq was high in %0d cycles of reset", irq_in_reset));
