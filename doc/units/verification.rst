@@ -59,6 +59,17 @@ on gated clocks see no clock edge in reset, so only a falling edge of the
 synchronized reset clears them, and a start state may already hold that
 output low. Each case is then started by ``rst_n`` at its minimum.
 
+The AFE control monitor takes every word off ``afe_ctl_data`` on the rising
+edge of ``afe_ctl_clk``. While ``rst_n`` is high, it counts every change of
+``afe_ctl_data`` or ``afe_ctl_strobe`` that does not come in the time step where
+``afe_ctl_clk`` falls. It starts at the first fall of ``rst_n`` after time 0. Until
+then a netlist shows its start state, which settles at time 0 with ``rst_n``
+already high, and from some random starts this was counted as a launch in every
+run. A run in which ``rst_n`` never falls fails, since the monitor would then
+have checked nothing. A copy of ``afe_ctl`` without its own assertion that sends
+the data one ``core_clk`` cycle after the falling edge fails the ``spi`` run
+with 26 such changes and the ``tap`` run with 18.
+
 Cases and reports
 ~~~~~~~~~~~~~~~~~
 
@@ -361,6 +372,15 @@ once a pen is found, and its EXTEST spans hold ``afe_data`` from line 23 or
 At 200 ppm the ``afe`` run sees 9 sweeps skipped in six windows, one in about
 170, as the sample path section expects. No window is lost and every report
 stays near the model's.
+
+Gate-level runs
+~~~~~~~~~~~~~~~
+
+The sign-off repeats every run on the synthesized and the final netlist, from
+three random starts and from all ones. With the monitor as described above, all
+56 of these runs pass (seven runs, four starts, two netlists). They were run
+with the sign-off's own build and run commands on the netlists of its last
+gate-level check, and the sign-off's check itself has not been run again since.
 
 Mutants
 ~~~~~~~
