@@ -38,8 +38,12 @@ foreach net [$block getNets] {
 }
 
 # Repair
+# The resizer times the nets that it leaves alone on the SPEF and the nets
+# that it changes on their global routes, once incremental routing has begun.
+# repair_design has no estimate to start from here and falls back to wire
+# load models for every net (EST-0027), after which repair_timing found no
+# setup miss at -0.395 ns, so the ECO repairs timing alone.
 global_route -start_incremental
-repair_design
 repair_timing -setup -setup_margin 0.02
 repair_timing -hold -hold_margin 0.03
 

@@ -322,7 +322,13 @@ stage extracted (``route.spef``), in the functional mode, then in each test
 mode, and then in the functional mode again. Extracting them again in the
 ECO's session would drop the router's patches from the wires that it keeps,
 and the next routing pass then found over 500,000 violations. Each session
-repairs design rules, setup and hold for its mode. A mode that changes no cell
+repairs setup and hold for its mode, with the SPEF for the nets that it keeps
+and global routes for the ones that it changes. It leaves out
+``repair_design``, which has no parasitic estimate to start from on a routed
+database and then times every net on wire load models. With it, the repair on
+r04's routed chip found no setup miss at -0.395 ns and made the chip worse
+(-0.607 ns). Without it, one resized cell took setup to +0.131 ns and 35 hold
+buffers took hold from -0.062 ns to +0.030 ns. A mode that changes no cell
 and no net leaves the database as it is. Otherwise only new and resized cells
 move, because the others are locked while the placer legalizes. Every net
 whose pins changed or whose cells moved loses its wires and is routed again.
