@@ -47,6 +47,70 @@ global_route -start_incremental
 repair_timing -setup -setup_margin 0.02
 repair_timing -hold -hold_margin 0.03
 
+# Slew and capacitance
+# Without repair_design the routed chip kept pins over their limits, most of
+# them SRAM inputs (0.38 to 0.6 ns) and long wires after detailed routing.
+# Each driver goes one size up, and an SRAM input whose driver is already
+# the largest of its kind gets a buffer of its own beside the pin.
+proc repair_limits {} {
+  global dont_use_cells block
+  tee -variable text -quiet {report_check_types -max_slew -max_capacitance -violators -no_line_splits}
+  set drivers {}
+  set macro_pins {}
+  foreach line [split $text "\n"] {
+    if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)$} [string trim $line] -> name]} {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      continue
+    }
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+      dict lappend drivers [get_full_name [get_cells -of_objects $driver]] $name
+    }
+  }
+  set sized 0
+  set buffered 0
+  foreach name [dict keys $drivers] {
+    set master [get_property [get_cells $name] ref_name]
+    if {![regexp {^(sg13g2_[a-z0-9]+)_([0-9]+)$} $master -> base drive]} {
+      continue
+    }
+    set bigger {}
+    foreach strength {2 4 8 16} {
+      set candidate ${base}_$strength
+      if {$strength > $drive && [get_lib_cells -quiet */$candidate] ne ""
+          && [lsearch -glob $dont_use_cells $candidate] < 0} {
+        set bigger $candidate
+        break
+      }
+    }
+    if {$bigger ne ""} {
+      replace_cell $name $bigger
+      incr sized
+      continue
+    }
+    foreach load [lsort -unique [dict get $drivers $name]] {
+      set iterm [sta::sta_to_db_pin [get_pins $load]]
+      if {$iterm eq "NULL" || ![[[$iterm getInst] getMaster] isBlock]} {
+        continue
+      }
+      set box [$iterm getBBox]
+      set dbu [$block getDbUnitsPerMicron]
+      set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+      set y [expr {[$box yMin] / double($dbu) - 5.0}]
+      incr ::limit_buffers
+      insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins $load] -location [list $x $y] \
+        -buffer_name eco_${::mode}_limit_$::limit_buffers -net_name eco_${::mode}_limit_net
+      incr buffered
+    }
+  }
+  puts "eco: [dict size $drivers] drivers of pins over a limit, $sized sized up, $buffered SRAM pins buffered"
+}
+set limit_buffers 0
+repair_limits
+repair_limits
+
 # A mode that needed nothing leaves the database as it was. Pin swaps and
 # removed buffers change no master, so the nets' pins are compared too.
 set edited 0
