@@ -328,7 +328,14 @@ and global routes for the ones that it changes. It leaves out
 database and then times every net on wire load models. With it, the repair on
 r04's routed chip found no setup miss at -0.395 ns and made the chip worse
 (-0.607 ns). Without it, one resized cell took setup to +0.131 ns and 35 hold
-buffers took hold from -0.062 ns to +0.030 ns. A mode that changes no cell
+buffers took hold from -0.062 ns to +0.030 ns. Pins over their slew or
+capacitance limit are then mended by the ECO's own two rounds: each driver of
+such a pin goes one size up, and an SRAM input whose driver is already the
+largest of its kind gets an ``sg13g2_buf_8`` 5 um below the pin. The SRAMs'
+inputs allow only 0.38 to 0.6 ns of slew. On r04 the first round sized 10
+drivers up and buffered 4 SRAM pins, the second buffered 2 more, and then no
+pin but the output pads' (held to their tables by the sign-off) was over a
+limit. A mode that changes no cell
 and no net leaves the database as it is. Otherwise only new and resized cells
 move, because the others are locked while the placer legalizes. Every net
 whose pins changed or whose cells moved loses its wires and is routed again.
