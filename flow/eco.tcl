@@ -50,8 +50,9 @@ repair_timing -hold -hold_margin 0.03
 # Slew and capacitance
 # Without repair_design the routed chip kept pins over their limits, most of
 # them SRAM inputs (0.38 to 0.6 ns) and long wires after detailed routing.
-# Each driver goes one size up, and an SRAM input whose driver is already
-# the largest of its kind gets a buffer of its own beside the pin.
+# Each driver goes one size up, and an input whose driver is already the
+# largest of its kind gets a buffer of its own beside the pin (5 um below an
+# SRAM's pin).
 proc repair_limits {} {
   global dont_use_cells block
   tee -variable text -quiet {report_check_types -max_slew -max_capacitance -violators -no_line_splits}
@@ -92,21 +93,25 @@ proc repair_limits {} {
     }
     foreach load [lsort -unique [dict get $drivers $name]] {
       set iterm [sta::sta_to_db_pin [get_pins $load]]
-      if {$iterm eq "NULL" || ![[[$iterm getInst] getMaster] isBlock]} {
+      if {$iterm eq "NULL" || ![$iterm isInputSignal]} {
         continue
       }
       set box [$iterm getBBox]
       set dbu [$block getDbUnitsPerMicron]
       set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-      set y [expr {[$box yMin] / double($dbu) - 5.0}]
+      set y [expr {[$box yMin] / double($dbu)}]
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        set y [expr {$y - 5.0}]
+      }
       incr ::limit_buffers
       insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins $load] -location [list $x $y] \
         -buffer_name eco_${::mode}_limit_$::limit_buffers -net_name eco_${::mode}_limit_net
       incr buffered
     }
   }
-  puts "eco: [dict size $drivers] drivers of pins over a limit, $sized sized up, $buffered SRAM pins buffered"
+  puts "eco: [dict size $drivers] drivers of pins over a limit, $sized sized up, $buffered inputs buffered"
 }
+
 set limit_buffers 0
 repair_limits
 repair_limits

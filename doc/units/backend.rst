@@ -330,8 +330,9 @@ r04's routed chip found no setup miss at -0.395 ns and made the chip worse
 (-0.607 ns). Without it, one resized cell took setup to +0.131 ns and 35 hold
 buffers took hold from -0.062 ns to +0.030 ns. Pins over their slew or
 capacitance limit are then mended by the ECO's own two rounds: each driver of
-such a pin goes one size up, and an SRAM input whose driver is already the
-largest of its kind gets an ``sg13g2_buf_8`` 5 um below the pin. The SRAMs'
+such a pin goes one size up, and an input whose driver is already the
+largest of its kind gets an ``sg13g2_buf_8`` beside the pin (5 um below an
+SRAM's pin). The SRAMs'
 inputs allow only 0.38 to 0.6 ns of slew. On r04 the first round sized 10
 drivers up and buffered 4 SRAM pins, the second buffered 2 more, and then no
 pin but the output pads' (held to their tables by the sign-off) was over a
