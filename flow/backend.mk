@@ -52,8 +52,10 @@ $(B)/eco.odb: $(B)/route.odb $(B)/eco.inputs
 	cp $(B)/route.spef $(B)/eco.spef
 	cp $(B)/route.odb $(B)/eco.odb.new
 	mv $(B)/eco.odb.new $(B)/eco.odb
+	round=0; \
 	for mode in func $(TEST_MODES) func; do \
-	  ECO_MODE=$$mode $(OPENROAD) flow/eco.tcl 2>&1 | tee $(B)/logs/eco_$$mode.log; \
+	  round=$$((round + 1)); \
+	  ECO_MODE=$$mode $(OPENROAD) flow/eco.tcl 2>&1 | tee $(B)/logs/eco_$${round}_$$mode.log; \
 	done
 
 # Fillers, metal fill, final netlist and GDS with seal ring and fill

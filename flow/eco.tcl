@@ -112,9 +112,38 @@ proc repair_limits {} {
   puts "eco: [dict size $drivers] drivers of pins over a limit, $sized sized up, $buffered inputs buffered"
 }
 
+# Hold left by the repair
+# repair_timing -hold leaves an endpoint or two a few picoseconds short in
+# some rounds (RSZ-0064). Each gets a delay cell in front of its pin if its
+# setup slack can take it.
+proc repair_hold_left {} {
+  tee -variable text -quiet {report_checks -path_delay min -format end -slack_max 0 -group_path_count 50 -endpoint_path_count 1 -scenes fast}
+  set delayed 0
+  foreach line [split $text "\n"] {
+    if {![regexp {^(\S+) \(\S+\)\s+\S+\s+\S+\s+-\S+\s+\(VIOLATED\)$} [string trim $line] -> name]} {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if {$pin eq "" || [get_property $pin slack_max] < 1.0} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    set box [$iterm getBBox]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    incr ::hold_cells
+    insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -load_pins $pin \
+      -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]] \
+      -buffer_name eco_${::mode}_hold_$::hold_cells -net_name eco_${::mode}_hold_net
+    incr delayed
+  }
+  puts "eco: $delayed hold endpoints given a delay cell"
+}
+
 set limit_buffers 0
+set hold_cells 0
 repair_limits
 repair_limits
+repair_hold_left
 
 # A mode that needed nothing leaves the database as it was. Pin swaps and
 # removed buffers change no master, so the nets' pins are compared too.
