@@ -46,11 +46,15 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks tck]
 # nothing in this mode. Their hold checks, which the skew between the two trees
 # sets, are left out; the scan paths across the two clocks keep theirs, and the
 # crossing keeps its setup bound.
-# The lockup latches are no flops, so their D pins keep the check.
+# The lockup latches are no flops, so their D pins keep the check, and so do
+# the paths from the pads, which the sign-off holds to their budget in every
+# mode.
 set core_d_pins [get_pins -of_objects [all_registers -clock core_clk -edge_triggered -cells] -filter "name == D"]
 set afe_d_pins [get_pins -of_objects [all_registers -clock afe_clk -edge_triggered -cells] -filter "name == D"]
-set_false_path -hold -from [get_clocks afe_clk] -to $core_d_pins
-set_false_path -hold -from [get_clocks core_clk] -to $afe_d_pins
+set core_flops [all_registers -clock core_clk -edge_triggered -clock_pins]
+set afe_flops [all_registers -clock afe_clk -edge_triggered -clock_pins]
+set_false_path -hold -from $afe_flops -to $core_d_pins
+set_false_path -hold -from $core_flops -to $afe_d_pins
 
 # clock tree built
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {

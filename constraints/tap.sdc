@@ -31,14 +31,35 @@ set_input_delay -clock tck -clock_fall -min 0.0 -add_delay $pad_inputs
 set_output_delay -clock tck -max 40.0 $pad_outputs
 set_output_delay -clock tck -min 0.0 $pad_outputs
 
-# scan data pins
-# The scan inputs afe_data[5:0] also feed the SCD pins of the chain heads.
-# With the scan enable low no SCD pin takes anything, but the kit's scan flops
-# time SCD whatever SCE holds. Timed from TCK, a scan input's path is a
-# crossing into afe_clk or core_clk that no bound of one core_clk period can
-# hold after 40 ns at the pins, so every SCD pin is held constant in this mode.
-set scan_data_pins [get_pins -of_objects [all_registers -edge_triggered -cells] -filter "name == SCD"]
-set_case_analysis 0 $scan_data_pins
+# scan inputs
+# The scan inputs afe_data[5:0] also feed the SCD pins of the chain heads,
+# which take nothing with the scan enable low, but the kit's scan flops time
+# SCD whatever SCE holds. Timed from TCK, such a path is a crossing into
+# afe_clk or core_clk that no bound of one core_clk period can hold after
+# 40 ns at the pins, so the heads' SCD pins are held constant in this mode.
+# The heads are found from the pads, through the hold buffers that repair
+# may put in front of them. Held constant on every SCD pin, the synchronizers'
+# first stages became constant registers to the sign-off's crossing check.
+set chain_heads {}
+foreach index {0 1 2 3 4 5} {
+  set drivers [get_pins u_pad_afe_data_$index/p2c]
+  for {set level 0} {$level < 4 && [llength $drivers] > 0} {incr level} {
+    set next {}
+    foreach driver $drivers {
+      foreach load [get_pins -of_objects [get_nets -of_objects $driver] -filter "direction == input"] {
+        set cell [get_cells -of_objects $load]
+        if {[get_property $load name] eq "SCD"} {
+          lappend chain_heads $load
+        } elseif {[string match sg13g2_buf_* [get_property $cell ref_name]]
+                  || [string match sg13g2_dlygate* [get_property $cell ref_name]]} {
+          lappend next [get_pins -of_objects $cell -filter "direction == output"]
+        }
+      }
+    }
+    set drivers $next
+  }
+}
+set_case_analysis 0 $chain_heads
 
 # clock domains
 source $constraints_dir/crossings.tcl
