@@ -95,7 +95,9 @@ Fixes made after this run: the sign-off now reads the synthesized netlist
 with the scan pins tied low (``synth_tied.v``); on the same layout equiv then
 passed 6 of 6 and structure 7 of 7, and gatesim on the synthesized netlist
 failed only as the final netlist does: from random starts 2 and 3 the bench's
-launch check on ``afe_ctl`` fires once in each run, as the closing reset is
-released. The lockup latches are listed and the
+launch check on ``afe_ctl`` fires once in each run. The count is printed at
+the end of each run, but it was made at 0 ns, when the netlist's start state
+settles onto the pins before any reset (found after r04; the monitor now starts
+at the first reset, and gatesim passed 15 of 15 in r05). The lockup latches are listed and the
 planted fault names its item. The timing, clock, electrical, routing and DRC
 misses are open and listed in ``signoff/pending``.

@@ -4,7 +4,8 @@ Runs
 Each row is one run of the flow on the full chip. Stage is the last stage
 reached. Slack is setup at the slow corner with the func constraints: before
 any clock tree (ideal clocks) for r01 and r02, and from the sign-off's
-extracted timing for r03, where hold is the worst over every mode and corner.
+extracted timing for r03 and r05, where hold is the worst over every mode and
+corner.
 Area is standard-cell area without the macros.
 
 .. list-table::
@@ -68,5 +69,17 @@ Area is standard-cell area without the macros.
      - 908,454
      - 51.7%
 
+   * - r05
+     - ef4efab, make signoff from a clean checkout
+     - GDS, whole sign-off
+     - -0.361
+     - -1.866
+     - -0.0016
+     - 0
+     - 439,098
+     - 67,400 final
+     - 1,079,546
+     - 58.4%
+
 Records: ``r01_eight_bins.rst``, ``r02_six_bins.rst``,
-``r03_first_routed.rst``, ``r04_folded_booth.rst``.
+``r03_first_routed.rst``, ``r04_folded_booth.rst``, ``r05_make_signoff.rst``.

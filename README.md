@@ -13,45 +13,48 @@ report FIFO), scan, March BIST and an IEEE 1149.1 TAP, and `core_clk` runs at
 
 ![Routed chip](runs/routed.png)
 
-The picture is the routed chip of run r03: the pad ring, the L-shaped core
+The picture is the routed chip of run r05: the pad ring, the L-shaped core
 with the south-east notch kept free, the bin macros in two columns facing
 their logic strips, the baseline SRAM at the elbow and the report FIFO under
 the north pads. The placed chip of r02 is in `runs/placed.png`.
 
-**Status: not signed off.** The chip has been routed and streamed once, and
-one whole sign-off run (r03) ended in SIGNOFF FAIL with 20 checks passed.
-Timing in several modes, clock slew, pad capacitance, DRC and one gate-level
-start are open; every known miss is listed with its figure in
-`signoff/pending`. RTL freeze is not declared yet.
+**Status: not signed off. RTL freeze is declared.** `make signoff` has run
+end to end from a clean checkout once (r05): SIGNOFF FAIL with 22 checks
+passed, LVS, antennas, IR drop, equivalence and gate-level simulation among
+them. Setup at the slow corner, one hold endpoint, clock slew on one leaf,
+pad capacitance, pin slew and DRC are open; every known miss is listed with its
+figure in `signoff/pending`, and `runs/r05_make_signoff.rst` gives the causes.
+The RTL is frozen as of 417a572, with the outline of the floorplan section of
+the specification, which gives 51.7% utilization at the floorplan. An RTL
+change now needs a reason from a report, a review or a failing test.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock | 7.5 ns (133.33 MHz), every mode at both corners | func setup -2.07 ns at the slow corner (BIST bus into the far macros), +1.86 ns typical, +2.05 ns fast; other modes in `signoff/pending` | r03 |
-| hold | every mode at both corners, shift included | -0.072 ns in func at the fast corner, -1.16 ns in shift | r03 |
-| cells | about 32,000 (ceiling 64,000) | 61,330 synthesized with six bins (59,751 logic cells); 57,593 placed without synthesis buffers after the Booth stage was folded | r03; r04 |
+| clock | 7.5 ns (133.33 MHz), every mode at both corners | setup -0.361 ns at the slow corner on 11 endpoints (func, capture, bist, tap), +1.126 ns typical, +1.578 ns fast; shift +1.326 ns | r05 |
+| hold | every mode at both corners, shift included | -0.0016 ns on one SCD pin at the fast corner; +0.088 ns or more elsewhere | r05 |
+| cells | about 32,000 (ceiling 64,000) | 58,872 synthesized with six bins (57,140 logic cells), 67,400 in the final netlist | r05 |
 | bins | 6 to 10, planned 8 | 6 | r01, r02 |
-| utilization over the L-shaped core | 52% at RTL freeze | 52.6% at the floorplan (r02), 59.3% routed (r03), 51.7% at the floorplan (r04) | r02, r03, r04 |
-| throughput | one solution per window, at most 32,768 cycles | 32,767.7 cycles (bench `workload`) | r03 |
-| report latency | at most 2,048 cycles | 1,154 cycles (bench `workload`) | r03 |
-| IR drop | 1.6% at the heavier workload | 1.105% (VSS), 1.063% (VDD) at 87.4 mW | r03 |
-| heavier workload | the pen workload or BIST | pen workload 91.8 mW against BIST 74.0 mW (own script, typical corner) | r03 layout |
-| bench | all runs pass | 7 of 7 on RTL | r03 |
-| coverage | 90% lines and branches | 98.3% lines, 95.6% branches | r03 |
-| mutants | 85% of 30, 70% of 20 in control logic | 86.7% and 85.0% | r03 |
-| LVS, antennas, routing opens and shorts | clean | clean | r03 |
-| DRC | clean | 327 markers (fill and density, NW.b1) | r03 |
-| scan | six chains within 2% | 6 chains of 1,202 or 1,203 flops, 6 lockup latches; shift simulation passed on the final netlist | r03 |
+| utilization over the L-shaped core | 52% at RTL freeze | 51.7% at the floorplan, 53.4% placed, 58.4% routed | r05 |
+| throughput | one solution per window, at most 32,768 cycles | 32,767.7 cycles (bench `workload`) | r05 |
+| report latency | at most 2,048 cycles | 1,154 cycles (bench `workload`) | r05 |
+| IR drop | 1.6% at the heavier workload | 1.092% (VDD), 0.934% (VSS) at 86.8 mW | r05 |
+| heavier workload | the pen workload or BIST | pen workload 91.2 mW against BIST 74.0 mW (own script, typical corner) | r05 |
+| bench | all runs pass | 7 of 7 on RTL, 56 of 56 at gate level | r05 |
+| coverage | 90% lines and branches | 98.3% lines, 95.6% branches | r05 |
+| mutants | 85% of 30, 70% of 20 in control logic | 86.7% and 85.0% | r05 |
+| LVS, antennas, routing opens and shorts | clean | clean | r05 |
+| clock slew | 150 ps at the typical corner | 240.5 ps on 12 pins of one leaf | r05 |
+| DRC | clean | 439,098 markers, almost all the fill's small Metal1 and Metal2 squares | r05 |
+| scan | six chains within 2% | 6 chains of 1,197 or 1,198 flops, 6 lockup latches; shift simulation passed on the final netlist | r05 |
 
-Runs: r01 and r02 are placements of commits ca01235 (working tree, eight
-bins) and c6cb82b. r03 is the first routed chip and whole sign-off run: the
-placement of c6cb82b taken through the back-end scripts committed in 285c90d,
-judged with the sign-off configuration as it stood before d8fd5f2 (see
-`runs/r03_first_routed.rst`). The bench, coverage and mutant figures are from
-bd02812, which r03 ran. r04 is a fresh build of ec3a35c through global routing: no overflow, and
-after repair setup +0.065 ns and hold +0.036 ns on global-route parasitics;
-it was not routed in detail.
+Runs: r05 is `make signoff` in a fresh clone, on the files of ef4efab (see
+`runs/r05_make_signoff.rst` for how the clone moved from dcddabe while the
+run was before the stages concerned). Earlier runs: r01 and r02 are
+placements of ca01235 (eight bins) and c6cb82b, r03 the first routed chip
+(placement of c6cb82b, back end of 285c90d), r04 a fresh build of ec3a35c
+through global routing. The table of runs is `runs/runs.rst`.
 
 The chip is flat, so there is no timing across levels to add.
 
@@ -62,6 +65,13 @@ OpenROAD and OpenSTA, Verilator, Icarus Verilog, KLayout, Python 3 with NumPy,
 the IHP SG13G2 kit in `$PDK_ROOT` and the ORFS platform files in
 `$FLOW_HOME/platforms/ihp-sg13g2`. The sign-off is the machine's `signoff`
 command; only its SIGNOFF PASS signs the design off.
+
+One item of the sign-off cannot serve this chip and stays open as a `tool:`
+row in `signoff/pending`. Its routing check counts the 34 signal ports as
+wiring above Metal5, because each port is its bond pad on TopMetal2, as on
+any chip with a pad ring. Two goals in `signoff/stylus.toml` stand in for it:
+the routed signal wire on TopMetal1 and TopMetal2 must be 0 um, which r05
+met.
 
 ## Building
 
@@ -82,7 +92,7 @@ on the placed database. Other targets:
 | `make model`, `make check-model` | regenerate the test cases, or compare them with the committed ones |
 | `make bench` | the sign-off's bench check |
 | `make early` | `signoff run --early` on the placed database |
-| `make signoff` | every stage from a clean checkout to the GDS, the scan shift simulation, the whole sign-off and our own checks (hours; it has not yet run end to end in one go) |
+| `make signoff` | every stage from a clean checkout to the GDS, the scan shift simulation, the whole sign-off (with `--record`) and our own checks, about two and a half hours on 8 threads (r05) |
 
 `build/` holds every result and is never committed.
 
