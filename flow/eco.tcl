@@ -38,14 +38,22 @@ foreach net [$block getNets] {
 }
 
 # Repair
+# The sign-off's slow corner takes the extraction's capacitance times 1.12 and
+# its fast one times 0.88. On r05 the slow corner read 0.42 ns worse than this
+# session's nominal SPEF (-0.361 against +0.06 ns), and hold 0.03 ns worse,
+# hence the margins. With them, one round on r06 gave +0.050 ns of setup and
+# +0.034 ns of hold at the sign-off (r07).
+set setup_margin 0.45
+set hold_margin 0.06
+
 # The resizer times the nets that it leaves alone on the SPEF and the nets
 # that it changes on their global routes, once incremental routing has begun.
 # repair_design has no estimate to start from here and falls back to wire
 # load models for every net (EST-0027), after which repair_timing found no
 # setup miss at -0.395 ns, so the ECO repairs timing alone.
 global_route -start_incremental
-repair_timing -setup -setup_margin 0.02
-repair_timing -hold -hold_margin 0.03
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
 
 # Slew and capacitance
 # Without repair_design the routed chip kept pins over their limits, most of

@@ -267,8 +267,10 @@ platform's metal fill in the database (2 x 5 um shapes kept 1 um from every
 wire) left Metal1 at 33% and Metal2 at 20% of the die, because it finds no
 room between the routed wires. The fill covers the notch too, since every
 800 um window over it must reach the minimum. That fill is a placeholder,
-which the analog group replaces with its own block. The seal ring ends
-36.4 um inside the die's edge, so no fill comes within 40 um of the edge.
+which the analog group replaces with its own block. Fill stays 3.6 um inside
+the seal ring's inner edge, which steps in to 53.2 um from the die's edge at
+the corners. Fill that kept a plain 40 um from the edge met the ring's stepped
+corners (AFil.c, AFil.c1 and GFil.d in r05).
 
 Activ and GatPoly fill uses the kit's patterns (3.4 um Activ squares on a
 5 um pitch, 5 x 1.4 um GatPoly bars) and stays 1.5 um outside every cell's
@@ -276,37 +278,55 @@ box. The box stands in for the cell's own Activ, GatPoly, contacts and wells,
 which would take most of the run to size one by one, and 1.5 um covers the
 largest keep-out of the kit's fill rules (AFil.i). Metal fill keeps 0.45 um
 from drawn metal, a little over MFil.c, and stays off the SRAMs and the bond
-pads. It uses 3.5 um squares on a 4.1 um pitch, which is 73% where nothing
-else is, under the 75% allowed in any window. On Metal1 and Metal2 the gaps
-between wires also take 0.8 um squares on a 1.3 um pitch. TopMetal1 and
-TopMetal2 take the kit's 5 x 10 um shapes, 3 um from drawn metal.
+pads. It uses squares on a 4.1 um pitch wherever one fits (3 um on Metal1 and
+Metal2, 2.8 um on Metal3, 2.5 um on Metal4 and Metal5), sized so that each
+layer stays near half of the die. What is left between the wires takes
+pieces at least 1 um wide, cut by 0.45 um slits every 5 um (2.5 um on Metal4
+and Metal5), since the squares alone left Metal3 at 18.7% in one window of the
+routed core beside the SRAM columns. The 0.8 um squares of the first pass
+broke the 1 um minimum fill width (M1Fil.a1 and M2Fil.a1, about 220,000 markers
+each in r05). TopMetal1 and TopMetal2 take the kit's 5 x 10 um shapes, 3 um
+from drawn metal. Every layer is read before any fill is written, because a
+layer read after the first fill took the run past 30 minutes. On the routed
+chip of r03 the deck takes 4 to 5.5 minutes, and the sign-off's DRC then found
+no fill or density marker. Its 800 um windows measured 33.5% to 61.4% on
+Metal1 to Metal5 in a scratch script. LVS on a GDS with this fill has not been
+run yet.
 
 .. list-table::
    :header-rows: 1
 
    * - layer
-     - share of the die after fill (first pass)
+     - share of the die after fill (r03's routed chip)
    * - Activ
      - 41.2%
    * - GatPoly
      - 15.9%
    * - Metal1
-     - 50.2%
+     - 52.2%
    * - Metal2
-     - 48.5%
+     - 48.1%
    * - Metal3
-     - 51.4%
+     - 53.5%
    * - Metal4
-     - 54.6%
+     - 51.4%
    * - Metal5
-     - 54.5%
+     - 49.8%
    * - TopMetal1
      - 50.3%
    * - TopMetal2
      - 46.0%
 
-GatPoly comes out less than one point above its minimum. The windows of
-800 um are not measured by the flow, only by sign-off.
+GatPoly comes out less than one point above its minimum.
+
+The 260 NW.b1 markers lie in the 1.28 um gap between the back-to-back macros
+of bins 1 and 2, against the rule's 1.8 um. Both NWells are VDD (the SRAM
+ties VDDARRAY to it), but the kit's deck judges them different nets depending
+on unrelated fill shapes: no marker without fill or with only one kind of it,
+markers with the old fill and the new. Moving bin 2 up by 0.6 um (a 1.88 um
+gap) in a copy of the GDS removed them all, so the fix is a wider pair gap in
+the floorplan (``bin_pair_gap`` 2.28 um), which needs a new placement and is
+not made yet.
 
 The GDS is streamed by KLayout from the final DEF with the cells' GDS from
 the platform and the SRAMs' from the kit. The seal ring is the kit's cell
@@ -344,3 +364,14 @@ So do the nets of the SRAMs and pads, because the router leaves diagonal jogs
 at their off-grid pins and refuses to read them back (DRT-1010). The antenna
 rounds follow as in routing, and the session extracts the parasitics again
 for the next one.
+
+The ECO repairs with 0.45 ns of setup margin and 0.06 ns of hold margin. The
+sign-off's slow corner takes the extracted capacitance times 1.12 and its fast
+corner times 0.88, and on r05 the slow corner read 0.42 ns worse than the
+ECO's nominal SPEF (-0.361 against +0.06 ns). Only eight endpoints of r06 had
+less than 0.4 ns of nominal setup slack, so the margin costs little: one
+functional round on r06's database resized 6 cells and added 11 hold
+buffers, and the sign-off's slack check then passed in every mode and corner
+(setup +0.050 ns, hold +0.034 ns, run r07). The limit repair still reads the
+nominal SPEF, so pins within about 12% of their slew limit there can fail at
+the sign-off's slow corner (25 pins in r07).
