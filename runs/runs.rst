@@ -81,5 +81,29 @@ Area is standard-cell area without the macros.
      - 1,079,546
      - 58.4%
 
+   * - r06
+     - c7019f8 ECO on r05's routing, sign-off of fa5e366
+     - GDS, whole sign-off
+     - -0.361
+     - -1.285
+     - +0.031
+     - 0
+     - 437,747
+     - 67,427 final
+     - 1,079,884
+     - 58.4%
+   * - r07
+     - d0b86f0 ECO round on r06
+     - GDS, slack, electrical and clocks only
+     - +0.050
+     - 0
+     - +0.034
+     - 0
+     - not run
+     - not recorded
+     - not recorded
+     - not recorded
+
 Records: ``r01_eight_bins.rst``, ``r02_six_bins.rst``,
-``r03_first_routed.rst``, ``r04_folded_booth.rst``, ``r05_make_signoff.rst``.
+``r03_first_routed.rst``, ``r04_folded_booth.rst``, ``r05_make_signoff.rst``, ``r06_eco_margins.rst``
+(r06 and r07).

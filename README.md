@@ -24,7 +24,10 @@ passed, LVS, antennas, IR drop, equivalence and gate-level simulation among
 them. Setup at the slow corner, one hold endpoint, clock slew on one leaf,
 pad capacitance, pin slew and DRC are open; every known miss is listed with its
 figure in `signoff/pending`, and `runs/r05_make_signoff.rst` gives the causes.
-The RTL is frozen as of 417a572, with the outline of the floorplan section of
+Two later runs on r05's routed chip (r06 with the whole sign-off, r07 with
+its slack, electrical and clock checks, `runs/r06_eco_margins.rst`) closed
+hold and then setup in every mode with the ECO of d0b86f0. They are not a
+`make signoff` from an empty build. The RTL is frozen as of 417a572, with the outline of the floorplan section of
 the specification, which gives 51.7% utilization at the floorplan. An RTL
 change now needs a reason from a report, a review or a failing test.
 
@@ -32,8 +35,8 @@ change now needs a reason from a report, a review or a failing test.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock | 7.5 ns (133.33 MHz), every mode at both corners | setup -0.361 ns at the slow corner on 11 endpoints (func, capture, bist, tap), +1.126 ns typical, +1.578 ns fast; shift +1.326 ns | r05 |
-| hold | every mode at both corners, shift included | -0.0016 ns on one SCD pin at the fast corner; +0.088 ns or more elsewhere | r05 |
+| clock | 7.5 ns (133.33 MHz), every mode at both corners | setup -0.361 ns at the slow corner on 11 endpoints (func, capture, bist, tap), +1.126 ns typical, +1.578 ns fast (r05); +0.050 ns at the slow corner in every mode after the ECO with the sign-off's derating as margin (r07, slack check only) | r05, r07 |
+| hold | every mode at both corners, shift included | -0.0016 ns on one SCD pin at the fast corner (r05); +0.031 ns (r06), +0.034 ns (r07) | r05, r06, r07 |
 | cells | about 32,000 (ceiling 64,000) | 58,872 synthesized with six bins (57,140 logic cells), 67,400 in the final netlist | r05 |
 | bins | 6 to 10, planned 8 | 6 | r01, r02 |
 | utilization over the L-shaped core | 52% at RTL freeze | 51.7% at the floorplan, 53.4% placed, 58.4% routed | r05 |
