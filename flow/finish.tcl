@@ -66,12 +66,13 @@ exec env {GDS_ALLOW_EMPTY=RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corn
 
 # Fill on every layer, in the GDS alone. The platform's metal fill in the
 # database keeps 1 um from every wire and left Metal1 and Metal2 at 33% and 20%
-# of the die, under the kit's 35%. The seal ring ends 36.4 um inside the die's
-# edge, so fill keeps 40 um from the edge.
-set seal_clearance 40.0
+# of the die, under the kit's 35%. Fill keeps 3.6 um inside the seal ring's
+# inner edge, which is 40 um from the die's edge along the sides.
+set seal_clearance 3.6
 exec klayout -b -r flow/finish_fill.drc \
   -rd input=$build_dir/stream.gds \
   -rd clearance=$seal_clearance \
+  -rd threads=$threads \
   -rd output=$build_dir/final.gds \
   -rd top=$design \
   -rd report=$report_dir/finish_fill.txt >>& $stream_log
