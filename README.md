@@ -21,9 +21,9 @@ the north pads. The placed chip of r02 is in `runs/placed.png`.
 **Status: not signed off. RTL freeze is declared.** `make signoff` has run
 end to end from a clean checkout once (r05): SIGNOFF FAIL with 22 checks
 passed, LVS, antennas, IR drop, equivalence and gate-level simulation among
-them. Setup at the slow corner, one hold endpoint, clock slew on one leaf,
-pad capacitance, pin slew and DRC are open; every known miss is listed with its
-figure in `signoff/pending`, and `runs/r05_make_signoff.rst` gives the causes.
+them. Clock slew on one leaf, the gpio pads' capacitance, pin slew and the
+NW.b1 markers between two bin macros are open, and every known miss is listed
+with its figure and cause in `signoff/pending`.
 Two later runs on r05's routed chip (r06 with the whole sign-off, r07 with
 its slack, electrical and clock checks, `runs/r06_eco_margins.rst`) closed
 hold and then setup in every mode with the ECO of d0b86f0. They are not a
@@ -49,7 +49,7 @@ change now needs a reason from a report, a review or a failing test.
 | mutants | 85% of 30, 70% of 20 in control logic | 86.7% and 85.0% | r05 |
 | LVS, antennas, routing opens and shorts | clean | clean | r05 |
 | clock slew | 150 ps at the typical corner | 240.5 ps on 12 pins of one leaf | r05 |
-| DRC | clean | 439,098 markers, almost all the fill's small Metal1 and Metal2 squares | r05 |
+| DRC | clean | 439,098 markers in r05, almost all the fill's small Metal1 and Metal2 squares; with the fill deck of 0656e36 on r03's chip only NW.b1 (260) is left | r05; r03 layout |
 | scan | six chains within 2% | 6 chains of 1,197 or 1,198 flops, 6 lockup latches; shift simulation passed on the final netlist | r05 |
 
 Runs: r05 is `make signoff` in a fresh clone, on the files of ef4efab (see
