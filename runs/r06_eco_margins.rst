@@ -61,4 +61,7 @@ Both still fail clock slew on the one leaf of bin 3's magnitude stage and the
 pin slew that the ECO reads on the nominal SPEF only. A split of long clock
 leaves in the ECO was tried on r06's database and dropped: it split 91 leaf
 nets, needed 201 hold buffers, and left a net unrouted. r07 judged only slack,
-electrical and clocks; LVS, DRC and the other checks were not run on it.
+electrical and clocks. Its ECO database was then finished again with the fill
+deck of 0656e36 and judged by ``signoff run --only drc,lvs``: LVS passed 27 of
+27, and DRC found only NW.b1 (260 markers, in the gap between the macros of
+bins 1 and 2). The other checks were not run on r07.

@@ -49,7 +49,7 @@ change now needs a reason from a report, a review or a failing test.
 | mutants | 85% of 30, 70% of 20 in control logic | 86.7% and 85.0% | r05 |
 | LVS, antennas, routing opens and shorts | clean | clean | r05 |
 | clock slew | 150 ps at the typical corner | 240.5 ps on 12 pins of one leaf | r05 |
-| DRC | clean | 439,098 markers in r05, almost all the fill's small Metal1 and Metal2 squares; with the fill deck of 0656e36 on r03's chip only NW.b1 (260) is left | r05; r03 layout |
+| DRC | clean | 439,098 markers in r05, almost all the fill's small Metal1 and Metal2 squares; with the fill deck of 0656e36 only NW.b1 (260) is left, and LVS still passes | r05; r07 |
 | scan | six chains within 2% | 6 chains of 1,197 or 1,198 flops, 6 lockup latches; shift simulation passed on the final netlist | r05 |
 
 Runs: r05 is `make signoff` in a fresh clone, on the files of ef4efab (see
