@@ -129,3 +129,9 @@ max = 32768
 [[goal]]
 figure = "bench_report_latency_cycles"
 max = 2048
+
+# Outline at RTL freeze: 2,520 x 2,420 um, which gives 52% over the L-shaped core
+[[goal]]
+figure = "die_area_um2"
+min = 6098400
+max = 6098400
