@@ -49,7 +49,7 @@ $(B)/route.odb: $(B)/groute.odb $(B)/route.inputs
 # the other. A mode with nothing to repair leaves the database as it is.
 eco: $(B)/eco.odb
 $(B)/eco.odb: $(B)/route.odb $(B)/eco.inputs
-	cp $(B)/route.spef $(B)/eco.spef
+	for spef in spef slow.spef fast.spef; do cp $(B)/route.$$spef $(B)/eco.$$spef; done
 	cp $(B)/route.odb $(B)/eco.odb.new
 	mv $(B)/eco.odb.new $(B)/eco.odb
 	round=0; \

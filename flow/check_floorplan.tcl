@@ -182,6 +182,26 @@ verdict macro_orientation [expr {$wrong eq {}}] \
   "[llength $macros] macros, R0 or MX, fixed, inside the L[expr {$wrong eq {} ? "" : ": [join $wrong {, }]"}]"
 verdict macro_bins [expr {$bins == $num_bins}] "$bins bin macros for NUM_BINS = $num_bins"
 
+# Back-to-back macros keep their n-wells apart
+set spacing [expr {round($macro_well_spacing * $dbu)}]
+set close {}
+foreach inst $macros {
+  lassign [box_of [$inst getBBox]] ax0 ay0 ax1 ay1
+  foreach other $macros {
+    if {[$other getName] <= [$inst getName]} {
+      continue
+    }
+    lassign [box_of [$other getBBox]] bx0 by0 bx1 by1
+    set gap_x [expr {max($bx0 - $ax1, $ax0 - $bx1)}]
+    set gap_y [expr {max($by0 - $ay1, $ay0 - $by1)}]
+    if {max($gap_x, $gap_y) < $spacing} {
+      lappend close "[$inst getName] and [$other getName] [format %.2f [microns [expr {max($gap_x, $gap_y)}]]] um apart"
+    }
+  }
+}
+verdict macro_well_spacing [expr {$close eq {}}] \
+  "macros at least [format %.2f $macro_well_spacing] um apart[expr {$close eq {} ? "" : ": [join $close {, }]"}]"
+
 # Pins of each bin macro face its partner across the strip: a mirrored macro
 # has its pins on top, and the R0 macro above it has them at its bottom edge
 set strip [expr {round($bin_strip_height * $dbu)}]

@@ -15,18 +15,20 @@ foreach sdc $sdc_files {
   read_sdc $sdc
 }
 
-source $platform_dir/setRC.tcl
+set_kit_rc
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use_cells
 
 # Clock gate clones
 # The tree builder hangs every clock gate at the same depth and builds the
 # tree below each gate on its own, so a gate whose registers spread over the
-# die clocks them up to 1.5 ns later than its neighbours. A gate whose
-# registers span more than 500 um (half perimeter) is split by halving its
-# registers along the longer side, and each part gets its own copy of the
-# gate at its centre.
-set span_limit [expr {round(500.0 * $dbu)}]
+# die clocks them up to 1.5 ns later than its neighbours. For a gate of a few
+# registers it builds one small H-tree without sink clusters, and in r05 one
+# leaf of it drove four registers 520 um apart at 243 ps of slew. A gate whose
+# registers span more than 200 um (half perimeter) is therefore split by
+# halving its registers along the longer side, and each part gets its own
+# copy of the gate at its centre.
+set span_limit [expr {round(200.0 * $dbu)}]
 
 proc split_by_span {sinks} {
   global span_limit
@@ -34,7 +36,7 @@ proc split_by_span {sinks} {
   set ys [lmap iterm $sinks {lindex [[$iterm getInst] getLocation] 1}]
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {$width + $height <= $span_limit || [llength $sinks] < 16} {
+  if {$width + $height <= $span_limit || [llength $sinks] < 2} {
     return [list $sinks]
   }
   set axis [expr {$width >= $height ? 0 : 1}]
@@ -219,3 +221,36 @@ foreach net [$block getNets] {
 if {[llength $crowded] > 0} {
   error "cts: [llength $crowded] nets over 8 loads: [lrange $crowded 0 9]"
 }
+
+# Leaf spread
+# A leaf net is a clock net whose loads are all register or latch clock pins,
+# clock gates aside.
+# Its loads' half perimeter is listed when it exceeds twice the cluster
+# diameter.
+set spread_limit 120.0
+set wide_leaves {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set loads [lsearch -all -inline -not [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : ""}}] ""]
+  set masters [lmap iterm $loads {[$iterm getInst] getMaster}]
+  if {[llength $loads] == 0 || [lsearch -not [lmap master $masters {$master isSequential}] 1] >= 0
+      || [lsearch -glob [lmap master $masters {$master getName}] sg13g2_slgcp_*] >= 0} {
+    continue
+  }
+  set xs [lmap iterm $loads {lindex [[$iterm getInst] getLocation] 0}]
+  set ys [lmap iterm $loads {lindex [[$iterm getInst] getLocation] 1}]
+  set spread [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+  if {$spread > $spread_limit} {
+    lappend wide_leaves [list $spread [$net getName] [llength $loads]]
+  }
+}
+set handle [open $report_dir/cts_leaves.txt w]
+puts $handle "[llength $wide_leaves] leaf nets whose loads span more than $spread_limit um (half perimeter)"
+foreach leaf [lsort -real -decreasing -index 0 $wide_leaves] {
+  puts $handle [format "%8.1f um %3d loads  %s" {*}[lrange $leaf 0 0] [lindex $leaf 2] [lindex $leaf 1]]
+}
+close $handle
+puts "cts: [llength $wide_leaves] leaf nets span more than $spread_limit um"

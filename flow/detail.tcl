@@ -13,7 +13,7 @@ close $handle
 foreach sdc $sdc_files {
   read_sdc $sdc
 }
-source $platform_dir/setRC.tcl
+set_kit_rc
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use_cells
 

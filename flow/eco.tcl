@@ -11,17 +11,15 @@ set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_sdc constraints/$mode.sdc
 
-source $platform_dir/setRC.tcl
+set_kit_rc
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use_cells
 set diode sg13g2_antennanp
 
-# Parasitics of the routed design, from the SPEF written next to the
+# Parasitics of the routed design, from the SPEFs written next to the
 # database. Extracting here would drop the router's patches from the wires
 # that the ECO keeps, and the next routing pass would find them all too small.
-foreach corner {slow fast} {
-  read_spef -corner $corner $build_dir/eco.spef
-}
+read_corner_spefs eco
 puts "eco: $mode before repair"
 foreach corner {slow fast} {
   report_checks -path_delay max -scenes $corner -format slack_only
@@ -38,13 +36,13 @@ foreach net [$block getNets] {
 }
 
 # Repair
-# The sign-off's slow corner takes the extraction's capacitance times 1.12 and
-# its fast one times 0.88. On r05 the slow corner read 0.42 ns worse than this
-# session's nominal SPEF (-0.361 against +0.06 ns), and hold 0.03 ns worse,
-# hence the margins. With them, one round on r06 gave +0.050 ns of setup and
-# +0.034 ns of hold at the sign-off (r07).
-set setup_margin 0.45
-set hold_margin 0.06
+# The corners' SPEFs are extracted as the sign-off extracts them, and on r07's
+# chip the timer here read the sign-off's slack to the picosecond at the slow
+# corner (setup +0.050 ns) and 2 ps above it at the fast one (hold +0.060
+# against +0.058 ns). The margins are left for the nets that the repair
+# changes, which it times on their global routes until they are routed again.
+set setup_margin 0.05
+set hold_margin 0.04
 
 # The resizer times the nets that it leaves alone on the SPEF and the nets
 # that it changes on their global routes, once incremental routing has begun.
@@ -232,12 +230,7 @@ if {![design_is_routed]} {
 write_db $database
 
 # Timing after the ECO
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/eco.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $build_dir/eco.spef
-}
+extract_corners eco
 puts "eco: $mode after repair"
 foreach corner {slow fast} {
   report_checks -path_delay max -scenes $corner -format slack_only

@@ -9,7 +9,7 @@ read_db $database
 
 set ::clock_tree_built 1
 read_sdc constraints/$mode.sdc
-source $platform_dir/setRC.tcl
+set_kit_rc
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use_cells
 

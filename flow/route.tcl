@@ -15,7 +15,7 @@ foreach sdc $sdc_files {
   read_sdc $sdc
 }
 
-source $platform_dir/setRC.tcl
+set_kit_rc
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use_cells
 set diode sg13g2_antennanp
@@ -124,11 +124,6 @@ if {$step eq "global"} {
   write_db $build_dir/route.odb
 
   # Timing on extracted parasitics, which the timer takes only from a SPEF
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $build_dir/route.spef
-  foreach corner {slow fast} {
-    read_spef -corner $corner $build_dir/route.spef
-  }
+  extract_corners route
   slack_summary route
 }

@@ -96,8 +96,15 @@ set bin_columns {
   {915 700}
 }
 set bin_strip_height 300.0
-# The gap between two pairs puts them 430 um apart
-set bin_pair_gap 1.28
+# The macros' n-wells reach their edges, and the kit's NW.b1 wants 1.8 um
+# between n-wells. Back to back, 1.28 um gave 260 markers and 1.88 um none.
+set macro_well_spacing 1.8
+set bin_pair_gap 2.28
+# Each strip's fence reaches this far west and east of its pair's macros
+set bin_strip_reach {
+  {60 55}
+  {10 50}
+}
 set baseline_sram_origin {60 865}
 set fifo_sram_origin {700 1565}
 set macro_halo 20.0
@@ -129,16 +136,22 @@ set synchronizer_first_stages {*/meta_reg* */stage1_reg*}
 set scan_band 60.0
 set scan_balance_pct 2.0
 
-# Kit views for OpenROAD: the LEFs alone (lef), or with Liberty at the slow
-# corner (slow) or at both as two timing corners (slow fast)
+# Kit views for OpenROAD: the LEFs alone (lef), or with Liberty at one corner
+# (slow or fast) or at both as two timing corners (slow fast)
 proc read_kit {corners} {
-  global tech_lef lef_files slow_libs fast_libs
+  global tech_lef lef_files slow_libs fast_libs kit_corners lef_cut_ohms
   read_lef $tech_lef
   foreach lef $lef_files {
     read_lef $lef
   }
-  if {$corners eq "slow"} {
-    foreach lib $slow_libs {
+  foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getType] eq "CUT"} {
+      dict set lef_cut_ohms [$layer getName] [$layer getResistance]
+    }
+  }
+  set kit_corners $corners
+  if {$corners in {slow fast}} {
+    foreach lib [set ${corners}_libs] {
       read_liberty $lib
     }
   } elseif {[llength $corners] == 2} {
@@ -148,6 +161,77 @@ proc read_kit {corners} {
     }
     foreach lib $fast_libs {
       read_liberty -corner fast $lib
+    }
+  }
+}
+
+# Parasitics as the sign-off takes them
+# The sign-off extracts with the platform's rules and the technology LEF's
+# via resistance (20 ohms a cut, where the platform's setRC.tcl gives 2), and
+# scales the extracted capacitance by 1.12 at the slow corner and 0.88 at the
+# fast one. Estimates and extraction here do the same at each corner.
+set rc_scale {slow 1.12 fast 0.88}
+
+proc set_kit_rc {} {
+  global platform_dir rc_scale kit_corners lef_cut_ohms
+  set handle [open $platform_dir/setRC.tcl]
+  set text [read $handle]
+  close $handle
+  set layers [regexp -all -inline {set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)} $text]
+  set wires [regexp -all -inline {set_wire_rc -(signal|clock) -resistance (\S+) -capacitance (\S+)} $text]
+  if {[llength $layers] == 0 || [llength $wires] == 0} {
+    error "set_kit_rc: no layer or wire values in setRC.tcl"
+  }
+  foreach corner $kit_corners {
+    set scale [dict get $rc_scale $corner]
+    set where [expr {[llength $kit_corners] > 1 ? [list -corner $corner] : {}}]
+    foreach {- layer ohms farads} $layers {
+      set_layer_rc -layer $layer -resistance $ohms -capacitance [expr {$farads * $scale}] {*}$where
+    }
+    foreach {- kind ohms farads} $wires {
+      set_wire_rc -$kind -resistance $ohms -capacitance [expr {$farads * $scale}] {*}$where
+    }
+    dict for {cut ohms} $lef_cut_ohms {
+      if {$ohms > 0 && [string match *Via* $cut]} {
+        set_layer_rc -via $cut -resistance [expr {$ohms / 1000.0}] {*}$where
+      }
+    }
+  }
+}
+
+# Extraction of the routed design into NAME.spef, and a copy of it for each
+# corner with the capacitance unit scaled, which the timer then reads
+proc extract_corners {name} {
+  global platform_dir build_dir rc_scale kit_corners lef_cut_ohms
+  dict for {cut ohms} $lef_cut_ohms {
+    [[ord::get_db_tech] findLayer $cut] setResistance $ohms
+  }
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $build_dir/$name.spef
+  set handle [open $build_dir/$name.spef]
+  set text [read $handle]
+  close $handle
+  foreach corner $kit_corners {
+    set scale [dict get $rc_scale $corner]
+    set scaled $text
+    if {[regsub {\*C_UNIT 1 PF} $scaled "*C_UNIT $scale PF" scaled] != 1} {
+      error "extract_corners: no capacitance unit in $name.spef"
+    }
+    set handle [open $build_dir/$name.$corner.spef w]
+    puts -nonewline $handle $scaled
+    close $handle
+  }
+  read_corner_spefs $name
+}
+
+proc read_corner_spefs {name} {
+  global build_dir kit_corners
+  foreach corner $kit_corners {
+    if {[llength $kit_corners] > 1} {
+      read_spef -corner $corner $build_dir/$name.$corner.spef
+    } else {
+      read_spef $build_dir/$name.$corner.spef
     }
   }
 }

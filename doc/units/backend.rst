@@ -174,9 +174,16 @@ builds the tree below each gate on its own. A gate whose registers spread over
 the die therefore clocks them late: the magnitude-bus gate in ``stylus_core``
 reaches 150 registers over 1.7 x 1.1 mm, and its registers came 1.0 ns after
 the ungated ones. Before the tree is built we split every gate whose registers
-span more than 500 um (half perimeter) by halving its registers along the
+span more than 200 um (half perimeter) by halving its registers along the
 longer side until each part fits, and give each part its own copy of the gate
-at the part's centre. On one placement the registers of ``core_clk`` arrived
+at the part's centre. The limit was 500 um for gates of 16 registers or more
+until r05, where a copy of 8 registers in bin 3's magnitude stage was left
+whole and the tree builder gave it a small H-tree without sink clusters. One
+leaf of it drove four registers 520 um apart, with 243 ps of clock slew at the
+typical corner against the sign-off's 150 ps. With the 200 um limit and the
+slice fences, r08's clock-tree stage made 473 copies, and no leaf net's
+registers span more than 270 um (``cts_leaves.txt``, against 795 um on r07's
+chip). On one placement the registers of ``core_clk`` arrived
 between 2.47 and 3.71 ns at the slow corner without the copies and between
 2.51 and 2.96 ns with them, and hold repair needed 437 buffers instead of
 1,261. With six bins the script made 78 copies, and the registers arrive
@@ -324,9 +331,9 @@ of bins 1 and 2, against the rule's 1.8 um. Both NWells are VDD (the SRAM
 ties VDDARRAY to it), but the kit's deck judges them different nets depending
 on unrelated fill shapes: no marker without fill or with only one kind of it,
 markers with the old fill and the new. Moving bin 2 up by 0.6 um (a 1.88 um
-gap) in a copy of the GDS removed them all, so the fix is a wider pair gap in
-the floorplan (``bin_pair_gap`` 2.28 um), which needs a new placement and is
-not made yet.
+gap) in a copy of the GDS removed them all, so the pair gap in the floorplan
+is now 2.28 um (``bin_pair_gap``), and the floorplan check fails any two macros
+closer than 1.8 um.
 
 The GDS is streamed by KLayout from the final DEF with the cells' GDS from
 the platform and the SRAMs' from the kit. The seal ring is the kit's cell
@@ -365,13 +372,64 @@ at their off-grid pins and refuses to read them back (DRT-1010). The antenna
 rounds follow as in routing, and the session extracts the parasitics again
 for the next one.
 
-The ECO repairs with 0.45 ns of setup margin and 0.06 ns of hold margin. The
-sign-off's slow corner takes the extracted capacitance times 1.12 and its fast
-corner times 0.88, and on r05 the slow corner read 0.42 ns worse than the
-ECO's nominal SPEF (-0.361 against +0.06 ns). Only eight endpoints of r06 had
-less than 0.4 ns of nominal setup slack, so the margin costs little: one
-functional round on r06's database resized 6 cells and added 11 hold
-buffers, and the sign-off's slack check then passed in every mode and corner
-(setup +0.050 ns, hold +0.034 ns, run r07). The limit repair still reads the
-nominal SPEF, so pins within about 12% of their slew limit there can fail at
-the sign-off's slow corner (25 pins in r07).
+The ECO repairs with 0.05 ns of setup margin and 0.04 ns of hold margin,
+which only cover the nets that it changes and times on their global routes
+until they are routed again. Its corners' parasitics are those of the
+sign-off (see Parasitics below), and the limit repair sees the slow corner's
+slews and loads with them.
+
+Parasitics
+~~~~~~~~~~
+
+The sign-off extracts the layout with the platform's rules and the technology
+LEF's via resistance of 20 ohms a cut (4 and 2.2 for the top vias), and then
+scales the extracted capacitance by 1.12 at the slow corner and by 0.88 at the
+fast one. The platform's ``setRC.tcl`` sets the vias to a tenth of that (2
+ohms a cut) in the database as well, and the flow used to extract with those
+values and time both corners on the one nominal SPEF. On r05 that put the
+flow's last setup slack 0.42 ns above the sign-off's (+0.06 against
+-0.361 ns), which the ECO then covered with a 0.45 ns margin.
+
+Every stage now estimates and extracts per corner as the sign-off does
+(``set_kit_rc`` and ``extract_corners`` in ``flow/settings.tcl``). The layer
+and wire capacitances of ``setRC.tcl`` are scaled by 1.12 and 0.88 for the
+slow and the fast corner, and the vias get the LEF's resistance. Extraction
+restores the LEF's via resistance in the database, writes the nominal SPEF
+and a copy for each corner whose capacitance unit carries the scale, and the
+timer reads each copy for its corner. On r07's finished chip, timed in one
+session with both corners as the flow times it, this gave the sign-off's
+figures to within 2 ps in every mode:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (r07's chip)
+     - nominal SPEF, both corners
+     - per-corner extraction
+     - sign-off
+   * - func setup, slow
+     - +0.45 ns
+     - +0.050 ns
+     - +0.050 ns
+   * - func hold, fast
+     - +0.05 ns
+     - +0.058 ns
+     - +0.058 ns
+   * - shift hold, fast
+     - not measured
+     - +0.034 ns
+     - +0.034 ns
+   * - capture hold, fast
+     - not measured
+     - +0.044 ns
+     - +0.044 ns
+   * - shift setup, slow
+     - not measured
+     - +1.326 ns
+     - +1.326 ns
+
+The same session listed the 25 pins that the sign-off found over their slew
+limit at the slow corner (at most 2.78 ns against 2.507 ns), which the nominal
+SPEF had kept under it. Estimates from placement and global routes are scaled
+the same way but stay estimates: ``estimate_parasitics -global_routing`` on
+r07's finished chip read setup 0.36 ns worse than the extraction.

@@ -141,8 +141,11 @@ the logic of its two slices at about 65% local density, with a 20 um keep-out
 along each macro. The first synthesis gives about 67,700 um2 of cells a slice,
 so the two slices need 2 x 67,700 / 0.65 / 784.5 = 265 um of rows, and the
 strip is 300 um high (260 um of rows and two keep-outs). Two pairs stand back
-to back with a 1.28 um gap, so a column of two pairs is
-4 x 64.36 + 2 x 300 + 1.28 = 858.7 um high and a single pair 428.7 um.
+to back with a 2.28 um gap, so a column of two pairs is
+4 x 64.36 + 2 x 300 + 2.28 = 859.72 um high and a single pair 428.72 um. The
+macros' n-wells reach their edges, and the kit's NW.b1 rule wants 1.8 um
+between two n-wells. A gap of 1.28 um gave 260 NW.b1 markers in r05, and the
+floorplan check fails any two macros closer than 1.8 um.
 
 ``NUM_BINS`` is 6, so the south-west column holds bins 0 to 3 and the
 north-east column one pair, bins 4 and 5. The flow fills the south-west column
@@ -158,7 +161,7 @@ first, four macros at most, and counts the bin macros against ``NUM_BINS``.
      - (60, 0) and (60, 364.36)
      - MX, R0
    * - bins 2 and 3
-     - (60, 430) and (60, 794.36)
+     - (60, 431) and (60, 795.36)
      - MX, R0
    * - bins 4 and 5
      - (915, 700) and (915, 1,064.36)
@@ -181,6 +184,15 @@ The rest of the logic is placed by the tools in the free L: the AFE receiver
 along the west edge, the baseline unit above the south-west column, the solver
 and the host in the north and the TAP and BIST controller next to the east
 pads. Every macro has a 20 um keep-out in which no row is left.
+
+The slices of each pair are fenced into their strip for global placement.
+The fence spans the strip between the two macros, and in x it reaches from
+60 um west of the macros to 55 um east of them in the south-west column (the
+core's west edge to x = 899.5) and from 10 um west to 50 um east in the
+north-east column (x = 905 to 1,749.5). Without fences about 1,500 of bin 3's
+cells went behind its macro and the baseline SRAM in r05, and one of its clock
+gates then drove registers 520 um apart. The fences are taken off after global
+placement, so the buffers of later repairs are legalized where they are put.
 
 Power grid
 ~~~~~~~~~~

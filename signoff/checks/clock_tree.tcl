@@ -17,9 +17,7 @@ if {$corner ni {slow fast}} {
 }
 file mkdir $work
 
-foreach lib [set ${corner}_libs] {
-  read_liberty $lib
-}
+read_kit $corner
 read_db $database
 
 # Functional mode with the built tree
@@ -37,12 +35,10 @@ if {$routed == 0} {
   exit 1
 }
 
-# Parasitics from the routed wires, with the platform's nominal rules at
-# both corners
-define_process_corner -ext_model_index 0 $corner
-extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
-write_spef $work/$corner.spef
-read_spef $work/$corner.spef
+# Parasitics from the routed wires, extracted and scaled for the corner as
+# the sign-off does it
+set build_dir $work
+extract_corners $corner
 
 # The latency of a pin is the arrival of the rising edge there, counted from
 # the source edge that caused it, so registers on an inverted clock (the
