@@ -15,7 +15,7 @@ RTL := $(call json,d["files"])
 SDC := $(call json,d["flow"]["sdc"]) $(wildcard constraints/*.tcl)
 SETTINGS := flow/settings.tcl design.json
 
-.PHONY: all synth floorplan pads macros pdn global scan place check-constraints check-floorplan \
+.PHONY: all synth floorplan pads macros pdn global scan place check-constraints check-floorplan check-bsdl \
   model check-model bench early ci signoff signoff-run clean FORCE
 
 all: place
@@ -78,6 +78,10 @@ check-constraints: $(B)/place.odb
 check-floorplan: $(B)/place.odb
 	CHECK_DB=$(B)/place.odb $(OPENROAD) flow/check_floorplan.tcl 2>&1 | tee $(B)/logs/check_floorplan.log
 
+# Pin map of the BSDL against the pad ring
+check-bsdl:
+	python3 flow/bsdl_pin_map.py --check
+
 # Reference model and bench
 model:
 	python3 model/make_cases.py
@@ -106,7 +110,7 @@ define steps
 endef
 
 ci:
-	$(call steps,check-model bench place check-constraints check-floorplan early,ci)
+	$(call steps,check-model check-bsdl bench place check-constraints check-floorplan early,ci)
 
 include flow/backend.mk
 include signoff/checks.mk
@@ -117,7 +121,7 @@ signoff-run: $(B)/final.gds
 	signoff run $(SIGNOFF_CONFIG) -j 8 --record --out build/signoff/stylus
 
 signoff:
-	$(call steps,check-model bench place check-constraints check-floorplan early finish scan-sim signoff-run checks,signoff)
+	$(call steps,check-model check-bsdl bench place check-constraints check-floorplan early finish scan-sim signoff-run checks,signoff)
 
 clean:
 	rm -rf $(B) build/signoff

@@ -12,11 +12,11 @@ CHECK_TIMEOUT := timeout 1500
 $(B)/final.v $(B)/final.odb: $(B)/final.gds ;
 
 .PHONY: checks check-fourstate-rtl check-fourstate check-gate check-utilization \
-  check-clocks-slow check-clocks-fast check-topmetal2 check-power
+  check-clocks-slow check-clocks-fast check-topmetal2 check-power check-bsdl-layout
 
 checks:
 	$(call steps,check-fourstate-rtl check-fourstate check-gate check-utilization \
-	  check-clocks-slow check-clocks-fast check-topmetal2 check-power,checks)
+	  check-clocks-slow check-clocks-fast check-topmetal2 check-power check-bsdl-layout,checks)
 
 # Four-state simulation after reset
 check-fourstate-rtl:
@@ -53,3 +53,8 @@ check-topmetal2: $(FINAL_GDS)
 check-power: $(FINAL_NETLIST) $(FINAL_DB)
 	@mkdir -p $(CHECK_LOGS)
 	tests/gate/power.sh $(FINAL_NETLIST) $(FINAL_DB) $(SIGNOFF_CONFIG) 2>&1 | tee $(CHECK_LOGS)/power.log
+
+# BSDL pin map against the pad cells of the final layout
+check-bsdl-layout: $(FINAL_DB)
+	@mkdir -p $(CHECK_LOGS)
+	python3 flow/bsdl_pin_map.py --check --odb $(FINAL_DB) 2>&1 | tee $(CHECK_LOGS)/bsdl_pin_map.log

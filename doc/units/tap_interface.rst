@@ -113,143 +113,143 @@ the core in reset.
      - input
    * - 3
      - ``afe_ctl_strobe``
-     - 19
+     - 1
      - output
    * - 4
      - ``afe_ctl_data``
-     - 18
+     - 2
      - output
    * - 5
      - ``afe_ctl_clk``
-     - 17
+     - 3
      - output
    * - 6
      - ``afe_data[0]``
-     - 14
+     - 17
      - input
    * - 7
      - ``afe_data[1]``
-     - 13
+     - 16
      - input
    * - 8
      - ``afe_data[2]``
-     - 12
+     - 15
      - input
    * - 9
      - ``afe_data[3]``
-     - 11
+     - 14
      - input
    * - 10
      - ``afe_data[4]``
-     - 10
+     - 13
      - input
    * - 11
      - ``afe_data[5]``
-     - 9
+     - 12
      - input
    * - 12
      - ``afe_frame``
-     - 8
+     - 11
      - input
    * - 13
      - ``afe_clk``
-     - 7
+     - 10
      - observe-only
    * - 14
      - ``afe_data[6]``
-     - 6
+     - 9
      - input
    * - 15
      - ``afe_data[7]``
-     - 5
+     - 8
      - input
    * - 16
      - ``afe_data[8]``
-     - 4
+     - 7
      - input
    * - 17
      - ``afe_data[9]``
-     - 3
+     - 6
      - input
    * - 18
      - ``afe_data[10]``
-     - 2
+     - 5
      - input
    * - 19
      - ``afe_data[11]``
-     - 1
+     - 4
      - input
    * - 20
      - ``spi_sck``
-     - 50
+     - 49
      - input
    * - 21
      - ``spi_cs_n``
-     - 49
+     - 48
      - input
    * - 22
      - ``spi_mosi``
-     - 48
+     - 47
      - input
    * - 23
      - ``spi_miso``
-     - 47
+     - 46
      - output, enabled by cell 24
    * - 24
      - ``spi_miso``
-     - 47
+     - 46
      - control
    * - 25
      - ``host_irq``
-     - 46
+     - 45
      - output
    * - 26
      - ``gpio[0]``
-     - 43
+     - 52
      - input
    * - 27
      - ``gpio[0]``
-     - 43
+     - 52
      - output, enabled by cell 28
    * - 28
      - ``gpio[0]``
-     - 43
+     - 52
      - control
    * - 29
      - ``gpio[1]``
-     - 42
+     - 51
      - input
    * - 30
      - ``gpio[1]``
-     - 42
+     - 51
      - output, enabled by cell 31
    * - 31
      - ``gpio[1]``
-     - 42
+     - 51
      - control
    * - 32
      - ``gpio[2]``
-     - 41
+     - 43
      - input
    * - 33
      - ``gpio[2]``
-     - 41
+     - 43
      - output, enabled by cell 34
    * - 34
      - ``gpio[2]``
-     - 41
+     - 43
      - control
    * - 35
      - ``gpio[3]``
-     - 40
+     - 42
      - input
    * - 36
      - ``gpio[3]``
-     - 40
+     - 42
      - output, enabled by cell 37
    * - 37
      - ``gpio[3]``
-     - 40
+     - 42
      - control
 
 The pin numbers are the package pin map of the project's BSDL. They count the
