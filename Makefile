@@ -114,6 +114,7 @@ ci:
 
 include flow/backend.mk
 include signoff/checks.mk
+include flow/views.mk
 
 # Every level from its sources to the GDS, then the whole sign-off and our own
 # checks. It takes hours and runs outside CI.
@@ -121,7 +122,7 @@ signoff-run: $(B)/final.gds
 	signoff run $(SIGNOFF_CONFIG) -j 8 --record --out build/signoff/stylus
 
 signoff:
-	$(call steps,check-model check-bsdl bench place check-constraints check-floorplan early finish scan-sim signoff-run checks,signoff)
+	$(call steps,check-model check-bsdl bench place check-constraints check-floorplan early finish views scan-sim signoff-run checks,signoff)
 
 clean:
 	rm -rf $(B) build/signoff

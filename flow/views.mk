@@ -1,0 +1,73 @@
+# Hand-off views of the finished chip, written from the final database and read back
+
+.PHONY: views
+
+VIEWS := $(B)/views
+VIEWS_CHECK := $(B)/views_check
+VIEW_CORNERS := slow typical fast
+VIEW_MODES := func shift capture bist tap
+
+VIEW_FILES := $(addprefix $(VIEWS)/stylus.,gds v pwr.v lef spef slow.spef fast.spef bsd) \
+  $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/stylus.$(corner).lib) \
+  $(foreach mode,$(VIEW_MODES),$(VIEWS)/stylus.$(mode).sdc) \
+  $(VIEWS)/test_pin_map.txt
+
+# Kit models for the netlist check
+VIEW_CELL_MODELS := $(addprefix $(FLOW_HOME)/platforms/ihp-sg13g2/verilog/,sg13g2_stdcell.v sg13g2_io.v) \
+  $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_, \
+    64x64_c2_bm_bist.v 256x32_c2_bm_bist.v core_behavioral_bm_bist.v)
+
+$(eval $(call inputs,views,$(SETTINGS) $(MODE_SDC) flow/views.tcl))
+
+# Every view, then each read back by the tool that takes it: OpenROAD for the
+# abstract, timing models and parasitics, Icarus with the kit's models for the
+# netlist, Yosys with the kit's cells and supply pins for the LVS netlist, and
+# KLayout for the GDS
+views: $(VIEW_FILES)
+	@for view in $^; do \
+	  if [[ ! -s $$view ]]; then echo "views: $$view is missing or empty"; exit 1; fi; \
+	done
+	@mkdir -p $(VIEWS_CHECK)
+	VIEWS_STEP=check VIEWS_CELLS=$(VIEWS_CHECK)/cells.v $(OPENROAD) flow/views.tcl 2>&1 \
+	  | tee $(B)/logs/views_check.log
+	iverilog -g2012 -t null -s stylus $(VIEWS)/stylus.v $(VIEW_CELL_MODELS) > $(B)/logs/views_check_netlist.log 2>&1 \
+	  || { tail -20 $(B)/logs/views_check_netlist.log; exit 1; }
+	yosys -q -l $(B)/logs/views_check_pwr.log -p 'read_verilog $(VIEWS_CHECK)/cells.v $(VIEWS)/stylus.pwr.v' \
+	  -p 'hierarchy -check -top stylus' \
+	  -p 'select -assert-count 4 stylus/w:VDD stylus/w:VSS stylus/w:IOVDD stylus/w:IOVSS'
+	$(PYTHON_EXE) flow/views_gds.py $(VIEWS)/stylus.gds $(VIEWS)/stylus.lef stylus
+	@echo "views: $(words $^) views in $(VIEWS), every one read back"
+
+# Layout as the sign-off judged it, and the boundary scan description
+$(VIEWS)/stylus.gds: $(B)/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS)/stylus.bsd: bsdl/stylus.bsd
+	@mkdir -p $(@D)
+	cp $< $@
+
+# Netlists, plain and with supply pins for LVS, and the abstract
+$(VIEWS)/stylus.v $(VIEWS)/stylus.pwr.v &: $(B)/final.odb $(B)/views.inputs
+	VIEWS_STEP=netlist $(OPENROAD) flow/views.tcl 2>&1 | tee $(B)/logs/views_netlist.log
+
+$(VIEWS)/stylus.lef: $(B)/final.odb $(B)/views.inputs
+	VIEWS_STEP=abstract $(OPENROAD) flow/views.tcl 2>&1 | tee $(B)/logs/views_abstract.log
+
+# Parasitics at every corner, then the timing model of the functional mode on them
+$(VIEWS)/stylus.spef $(VIEWS)/stylus.slow.spef $(VIEWS)/stylus.fast.spef &: $(B)/final.odb $(B)/views.inputs
+	VIEWS_STEP=spef $(OPENROAD) flow/views.tcl 2>&1 | tee $(B)/logs/views_spef.log
+
+# Each corner has a session of its own. With the slow and fast corners in
+# one session, the fast model came out with the slow corner's clock-to-output
+# delays and nominal conditions.
+$(VIEWS)/stylus.%.lib: $(VIEWS)/stylus.spef $(B)/final.odb $(B)/views.inputs
+	VIEWS_STEP=liberty VIEWS_CORNER=$* $(OPENROAD) flow/views.tcl 2>&1 | tee $(B)/logs/views_liberty_$*.log
+
+$(VIEWS)/stylus.%.sdc: $(B)/final.odb $(B)/views.inputs
+	VIEWS_STEP=sdc VIEWS_MODE=$* $(OPENROAD) flow/views.tcl 2>&1 | tee $(B)/logs/views_sdc_$*.log
+
+# Test pin map from the scan chains, which reads the scan order beside them
+$(VIEWS)/test_pin_map.txt: flow/test_pin_map.py $(B)/reports/scan_chains.txt $(B)/reports/scan_order.txt
+	@mkdir -p $(@D)
+	python3 flow/test_pin_map.py $(B)/reports/scan_chains.txt $@

@@ -99,6 +99,30 @@ on the placed database. Other targets:
 
 `build/` holds every result and is never committed.
 
+## Hand-off views
+
+Chip integration takes the chip from the views that `make views` writes
+into `build/flow/views/` from the final database, after the finishing stage.
+The target then reads each view back with the tool that would use it, and
+fails when a view is missing or empty or cannot be read. It takes about four
+minutes on 4 CPUs (three with `-j4`) on the final database of r07.
+
+| file | view | read back by |
+|---|---|---|
+| `stylus.gds` | GDS with seal ring and fill, as the sign-off judges it | KLayout, top cell against the abstract's outline |
+| `stylus.v` | netlist without the cells that have no Liberty, like `final.v` | Icarus with the kit's cell models |
+| `stylus.pwr.v` | netlist with supply pins for LVS, all cells but the bond pads | Yosys with the kit's cells and supply pins as blackboxes |
+| `stylus.lef` | abstract: outline, bond pad pins, every layer in use blocked | OpenROAD, pins against the chip's ports |
+| `stylus.slow.lib`, `stylus.typical.lib`, `stylus.fast.lib` | timing model with the port timing of the functional mode | OpenROAD |
+| `stylus.spef` (typical), `stylus.slow.spef`, `stylus.fast.spef` | parasitics extracted as the sign-off extracts them, capacitance times 1.12 and 0.88 at the slow and fast corners | OpenROAD on the final database, every routed net annotated |
+| `stylus.MODE.sdc` | constraints of each mode (func, shift, capture, bist, tap) with propagated clocks | written by OpenROAD |
+| `stylus.bsd` | the BSDL of the boundary register | |
+| `test_pin_map.txt` | scan inputs and outputs and every chain's order | |
+
+The timing models leave out the forwarded clock that `func.sdc` creates on
+`afe_ctl_clk`, so that port carries its delay from `core_clk`. The 1 ns input
+edge of the mode stays in every arc from an input.
+
 ## Layout of the repository
 
 | folder | contents |
