@@ -121,6 +121,7 @@ def demodulate(samples, index, phase_first, freq):
     their stream sample numbers. While a bin's frequency word stays the same,
     its phase is the word times the stream sample number plus a constant,
     and skipped sweeps keep it so, which is the point of the NCO catch-up.
+    Words that the AFE never sent after a cut only change the constant.
     """
     phase = (phase_first + freq * (index - index[0, 0])) & 0xFFFF
     table_index = phase >> 8
@@ -162,6 +163,7 @@ class Chain:
         self.indices = []
         self.skips = 0
         self.phase_index = 0
+        self.unsent = 0
         self.held = None
         self.held_trim = None
 
@@ -192,12 +194,15 @@ class Chain:
             _, address, data = self.pending.pop(0)
             self.write(address, data)
 
-    def run(self, blocks, skips=()):
+    def run(self, blocks, skips=(), cuts=None):
         """Feed blocks of stream sweeps ((n, 64) arrays) and return the completed windows.
 
-        ``skips`` holds the stream sweeps that afe_rx discards.
+        ``skips`` holds the stream sweeps that afe_rx discards. ``cuts`` maps a
+        stream sweep to the number of its lines that the AFE sends before it
+        goes on with line 0 of the next sweep, which aborts the open window.
         """
         skips = set(skips)
+        cuts = dict(cuts or {})
         results = []
         for block in blocks:
             for row in np.asarray(block, dtype=np.int64):
@@ -205,8 +210,10 @@ class Chain:
                 self.sweep += 1
                 if sweep in skips:
                     self.skips = min(self.skips + 1, 255)
-                    continue
-                self._accept(sweep, row, results)
+                elif sweep in cuts:
+                    self._abort(sweep, cuts[sweep])
+                else:
+                    self._accept(sweep, row, results)
         return results
 
     def _accept(self, sweep, row, results):
@@ -223,9 +230,22 @@ class Chain:
         if position == SWEEPS_PER_WINDOW - 1:
             results.append(self._finish_window())
 
+    # A frame in place of line `lines` aborts the window. The NCOs have stepped
+    # over the lines sent before it, and the skips so far go with that window.
+    def _abort(self, sweep, lines):
+        if not 0 < lines < SWEEP:
+            raise ValueError(f"a cut of stream sweep {sweep} after {lines} lines aborts no window")
+        if not self.rows:
+            self._apply_writes_before(sweep)
+            self._start_window(sweep)
+        self.rows = []
+        self.indices = []
+        self.skips = 0
+        self.unsent += SWEEP - lines
+
     def _start_window(self, sweep):
         # the NCOs run on at the old word up to the first sample of sweep 0
-        first = sweep * SWEEP
+        first = sweep * SWEEP - self.unsent
         self.phase = (self.phase + self.freq * (first - self.phase_index)) & 0xFFFF
         self.phase_index = first
         self.freq = np.array([self.registers[FREQ_BASE + b] for b in range(self.num_bins)], dtype=np.int64)
@@ -237,7 +257,7 @@ class Chain:
         self.indices = []
 
         mag = np.array([demodulate(samples, index, self.phase[b], self.freq[b]) for b in range(self.num_bins)])
-        end = int(index[-1, -1]) + 1
+        end = int(index[-1, -1]) + 1 - self.unsent
         self.phase = (self.phase + self.freq * (end - self.phase_index)) & 0xFFFF
         self.phase_index = end
 
@@ -337,7 +357,7 @@ def read_hex(path, digits):
 
 
 def read_case(directory):
-    """Stream, register writes and the hop write of a case directory."""
+    """Stream, register writes, and the writes, skips and cuts of the stream's events."""
     directory = pathlib.Path(directory)
     afe = np.array(read_hex(directory / "afe.hex", 4), dtype=np.int64)
     if afe.size % SWEEP:
@@ -356,31 +376,43 @@ def read_case(directory):
             raise ValueError(f"{directory}/regs.hex: read command {command:#04x}")
         writes.append((command & 0x7F, word & 0xFFFFFFFF))
 
+    # events: 1 write, 2 skip, 3 held span (already in afe.hex), 4 cut
     late = []
-    last = (directory / "case.txt").read_text().splitlines()[-1]
-    match = re.fullmatch(r"hop_at_sweep=(\d+) freq0=0x([0-9A-F]{4}) freq1=0x([0-9A-F]{4})", last.strip())
-    if match:
-        sweep = int(match.group(1))
-        late = [(sweep, FREQ_BASE, int(match.group(2), 16)), (sweep, FREQ_BASE + 1, int(match.group(3), 16))]
-    return samples, writes, late
+    skips = []
+    cuts = {}
+    for word in read_hex(directory / "events.hex", 16):
+        kind = word >> 60
+        sweep = (word >> 44) & 0xFFFF
+        payload = word & 0xFF_FFFF_FFFF
+        if kind == 1:
+            late.append((sweep, (payload >> 32) & 0x7F, payload & 0xFFFFFFFF))
+        elif kind == 2:
+            skips.append(sweep)
+        elif kind == 4:
+            cuts[sweep] = payload & 0x3F
+        elif kind != 3:
+            raise ValueError(f"{directory}/events.hex: event kind {kind}")
+    return samples, writes, late, skips, cuts
 
 
-def run_case(directory, skips=(), num_bins=None):
-    samples, writes, late = read_case(directory)
+def run_case(directory, skips=(), cuts=None, num_bins=None):
+    samples, writes, late, case_skips, case_cuts = read_case(directory)
     chain = Chain(num_bins)
     for address, data in writes:
         chain.write(address, data)
     chain.schedule(late)
-    return chain.run([samples], skips)
+    return chain.run([samples], set(case_skips) | set(skips), {**case_cuts, **(cuts or {})})
 
 
 def main():
     parser = argparse.ArgumentParser(description="Run the chain model on a case directory and print its report words.")
     parser.add_argument("case")
-    parser.add_argument("--skip", default="", help="comma-separated stream sweeps that afe_rx discards")
+    parser.add_argument("--skip", default="", help="comma-separated stream sweeps that afe_rx discards besides the case's")
+    parser.add_argument("--cut", default="", help="comma-separated SWEEP:LINES, stream sweeps that the AFE cuts after LINES lines besides the case's")
     args = parser.parse_args()
     skips = [int(s) for s in args.skip.split(",") if s]
-    for result in run_case(args.case, skips):
+    cuts = dict((int(sweep), int(lines)) for sweep, lines in (c.split(":") for c in args.cut.split(",") if c))
+    for result in run_case(args.case, skips, cuts):
         print(" ".join(f"{word:08X}" for word in result["report"]))
 
 

@@ -20,6 +20,7 @@ RING_FREQ = chain.default_freq(1)
 EVENT_WRITE = 1
 EVENT_SKIP = 2
 EVENT_SPAN = 3
+EVENT_CUT = 4
 
 
 def keys(*frames):
@@ -88,6 +89,12 @@ HOP_SWEEP = 6 * panel.SWEEPS_PER_WINDOW + 200
 LEVEL_SWEEP = 7 * panel.SWEEPS_PER_WINDOW + 255
 SKIPPED_SWEEP = 8 * panel.SWEEPS_PER_WINDOW + 100
 
+# The AFE sends line 0 of the last sweep of the tenth window and then the
+# frame of the next sweep, which aborts that window while line 0 is on its
+# way to the baseline unit. The sweep is one later for the skip.
+CUT_SWEEP = 10 * panel.SWEEPS_PER_WINDOW
+CUT_LINES = 1
+
 # Sweeps whose lines 2 to 62 hold one constant word, which the testbench
 # drives through the boundary register under EXTEST for part of the sweep
 HELD_SPANS = [
@@ -122,9 +129,10 @@ def case_session():
                 "at the panel's edges in windows 3 to 5 (tip peaks at lines 0 and 63, at lines 31 and 32, "
                 "and beyond the corner of lines 0 and 63) and inside the panel in window 6. The tip and "
                 "ring carriers change at the start of window 7, and a contact level above the tip's "
-                "amplitude leaves window 8 in hover. Tones at the frequencies of bins 3 and 5 reach every line.",
+                "amplitude leaves window 8 in hover. The next window is aborted just after line 0 of its "
+                "last sweep, and window 9 follows it. Tones at the frequencies of bins 3 and 5 reach every line.",
         "seed": 12,
-        "windows": 9,
+        "windows": 10,
         "motion": motion,
         "settings": SESSION_SETTINGS,
         "carriers": [(0, TIP_FREQ, RING_FREQ), (7 * panel.WINDOW, HOP_TIP, HOP_RING)],
@@ -136,6 +144,7 @@ def case_session():
         ],
         "skips": [SKIPPED_SWEEP],
         "spans": HELD_SPANS,
+        "cuts": [(CUT_SWEEP, CUT_LINES)],
     }
 
 
@@ -191,9 +200,12 @@ def simulate(spec):
     carriers = spec.get("carriers", [(0, TIP_FREQ, RING_FREQ)])
     stream = panel.Stream(board, spec["motion"], carriers)
     skips = spec.get("skips", [])
+    cuts = spec.get("cuts", [])
 
-    # Every skip moves the end of the last window one sweep later
-    samples = stream.sweeps(0, spec["windows"] * panel.SWEEPS_PER_WINDOW + len(skips))
+    # Every skip moves the end of the last window one sweep later, and every
+    # cut, which must fall in the last sweep of a window, a whole window
+    windows = spec["windows"] + len(cuts)
+    samples = stream.sweeps(0, windows * panel.SWEEPS_PER_WINDOW + len(skips))
     samples = add_tones(samples, spec.get("tones", []))
     samples = hold_spans(samples, spec.get("spans", []))
 
@@ -209,9 +221,10 @@ def simulate(spec):
     for address, data in writes:
         model.write(address, data)
     model.schedule(spec.get("writes", []))
-    results = model.run([samples], skips)
-    if len(results) != spec["windows"]:
-        raise ValueError(f"{len(results)} windows complete, {spec['windows']} expected")
+    results = model.run([samples], skips, dict(cuts))
+    if len(results) != spec["windows"] or model.rows:
+        raise ValueError(f"{len(results)} windows complete and {len(model.rows)} sweeps left over, "
+                         f"{spec['windows']} windows expected")
     for result in results:
         result["truth"] = stream.truth(result["first_sample"], result["last_sample"])
     return samples, writes, results
@@ -222,6 +235,7 @@ def events(spec):
     items = [(sweep, EVENT_WRITE, (0x80 | address) << 32 | data) for sweep, address, data in spec.get("writes", [])]
     items += [(sweep, EVENT_SKIP, 0) for sweep in spec.get("skips", [])]
     items += [(sweep, EVENT_SPAN, first << 32 | last << 24 | word) for sweep, first, last, word in spec.get("spans", [])]
+    items += [(sweep, EVENT_CUT, lines) for sweep, lines in spec.get("cuts", [])]
     return sorted(items)
 
 
@@ -234,6 +248,9 @@ def describe_events(spec):
     for sweep, first, last, word in spec.get("spans", []):
         text.append(f"Lines {first} to {last} of stream sweep {sweep} hold 0x{word:03X}, "
                     "which the testbench also drives through the boundary register for part of that sweep.")
+    for sweep, lines in spec.get("cuts", []):
+        text.append(f"The testbench cuts stream sweep {sweep} after line {lines - 1} and goes on with the next "
+                    "sweep, which aborts that window.")
     return text
 
 
@@ -272,10 +289,11 @@ def write_case(name, directory):
     lines.append("F" * 16)
     (directory / "events.hex").write_text("\n".join(lines) + "\n")
 
+    aborted = len(spec.get("cuts", []))
     text = [
         spec["text"],
-        f"The stream holds {len(samples)} sweeps, which are {spec['windows']} windows. "
-        "Window 0 learns the baselines.",
+        f"The stream holds {len(samples)} sweeps, which are {spec['windows']} windows"
+        + (f" and {aborted} aborted" if aborted else "") + ". Window 0 learns the baselines.",
         "regs.hex writes the gain trim of every line"
         + "".join(f", {REGISTER_NAMES[address]} (0x{data:X})" for address, data in spec.get("settings", []))
         + ".",

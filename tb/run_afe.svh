@@ -15,6 +15,7 @@ int reports_seen;
 int loop_windows;
 int loop_words;
 int session_first_sweep;
+int session_aborts;
 int events_done;
 
 // The model's window that a chip window plays while the stream loops back to
@@ -130,6 +131,10 @@ task automatic session_events(input int window);
         provoke_skip(sweep);
       EVENT_SPAN:
         extest_span(sweep, int'(event_list[i][39:32]), int'(event_list[i][31:24]), event_list[i][11:0]);
+      EVENT_CUT: begin
+        u_afe.jump_at = sweep * SWEEP_WORDS + int'(event_list[i][5:0]);
+        u_afe.jump_to = (sweep + 1) * SWEEP_WORDS;
+      end
       default:
         check(1'b0, $sformatf("events.hex: entry %0d has an unknown kind", i));
     endcase
@@ -150,6 +155,30 @@ task automatic session_report(input int window, input bit skipped, output longin
   check_noise(loop_windows + window, what);
 endtask
 
+function automatic bit session_cut(input int window);
+  for (int i = 0; i < event_count; i++)
+    if (event_list[i][63:60] == EVENT_CUT && event_sweep(i) >= session_sweep(window, 0) && event_sweep(i) < session_sweep(window + 1, 0))
+      return 1'b1;
+  return 1'b0;
+endfunction
+
+// A cut window must abort with no report. Its interrupt is timed from the
+// first sample of its sweep 255.
+task automatic session_abort(input int window, input bit skipped, input longint start);
+  logic [31:0] seen;
+  logic [31:0] status;
+  string what;
+  what = $sformatf("session, cut window before report %0d", window);
+  seen = '0;
+  status = '0;
+  while (!status[IRQ_ABORT] && errors == 0) begin
+    wait_irq(2 * WINDOW_CYCLES, what, status);
+    seen |= status;
+  end
+  check(seen == (32'h1 << IRQ_ABORT | 32'(skipped) << IRQ_SKIP), $sformatf("%s: IRQ_STATUS 0x%02h, expected window abort alone", what, seen));
+  note($sformatf("%s: abort interrupt %0d cycles after the first sample of sweep 255", what, irq_rise_cycle[(irq_rises - 1) % IRQ_MAX] - start));
+endtask
+
 task automatic afe_session();
   logic [39:0] held_trim;
   logic [31:0] restore [HELD_WRITES];
@@ -157,6 +186,7 @@ task automatic afe_session();
   int peak;
   int offset;
   int skips;
+  int window;
   bit skipped;
   longint start;
   longint irq_cycle;
@@ -197,31 +227,38 @@ task automatic afe_session();
   report_offset = 0;
   skips = 0;
   events_done = 0;
-  for (int w = 0; w < expected_windows; w++) begin
+  session_aborts = cut_count;
+  window = 0;
+  for (int w = 0; w < expected_windows + cut_count; w++) begin
     session_events(w);
     skipped = session_sweep(w + 1, 0) - session_sweep(w, 0) > SWEEPS_PER_WINDOW;
     skips += int'(skipped);
 
     sweep_start_cycle(session_sweep(w, SWEEPS_PER_WINDOW - 1), start);
+    if (session_cut(w)) begin
+      session_abort(window, skipped, start);
+      continue;
+    end
     for (int i = 0; i < HELD_WRITES; i++) begin
-      if (held_window[i] != w)
+      if (held_window[i] != window)
         continue;
       offset = held_offset[i] < 0 ? int'(report_offset) + held_offset[i] : held_offset[i];
       write_at(cycle_time(start + offset) + period_ns / 4.0, held_address[i], held_value[i]);
-      note($sformatf("%s changed %0d cycles after the first sample of sweep 255 of session window %0d", held_name[i], offset, w));
+      note($sformatf("%s changed %0d cycles after the first sample of sweep 255 of session window %0d", held_name[i], offset, window));
     end
 
-    session_report(w, skipped, irq_cycle);
+    session_report(window, skipped, irq_cycle);
     report_offset = irq_cycle - start;
-    note($sformatf("session window %0d: report interrupt %0d cycles after the first sample of sweep 255", w, report_offset));
+    note($sformatf("session window %0d: report interrupt %0d cycles after the first sample of sweep 255", window, report_offset));
     for (int i = 0; i < HELD_WRITES; i++)
-      if (held_window[i] == w)
+      if (held_window[i] == window)
         reg_write(held_address[i], restore[i]);
+    window++;
   end
   wait (!u_afe.running);
   cycles(64);
   check(events_done == event_count, $sformatf("session: %0d of the %0d events in events.hex fall in its windows", events_done, event_count));
-  counters_expect(expected_windows, 0, skips, 0, "session");
+  counters_expect(expected_windows, session_aborts, skips, 0, "session");
 endtask
 
 // The stream is not read until the report FIFO is full, so its 32 reports
@@ -340,7 +377,7 @@ task automatic run_afe();
     afe_next_report("filling the report FIFO", seen);
   check(reports_seen == FIFO_REPORTS && seen == 32'h1 << IRQ_DROPPED, $sformatf("full FIFO: report dropped after %0d reports, IRQ_STATUS 0x%02h", reports_seen, seen));
   reg_expect(REG_WINDOW_COUNT, FIFO_REPORTS + 1, 32'hFFFF_FFFF, "full FIFO: WINDOW_COUNT");
-  reg_expect(REG_ABORT_COUNT, 4, 32'hFFFF_FFFF, "full FIFO: ABORT_COUNT after the four faults");
+  reg_expect(REG_ABORT_COUNT, session_aborts + 4, 32'hFFFF_FFFF, "full FIFO: ABORT_COUNT after the session and the four faults");
   reg_expect(REG_DROP_COUNT, 1, 32'hFFFF_FFFF, "full FIFO: DROP_COUNT");
   reg_expect(REG_REPORT_LEVEL, FIFO_REPORTS * REPORT_WORDS, 32'h1FF, "full FIFO: REPORT_LEVEL");
   reg_expect(REG_STATUS, FIFO_REPORTS << 8, 32'hFF00, "full FIFO: STATUS reports held");

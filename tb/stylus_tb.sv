@@ -28,6 +28,7 @@ module stylus_tb;
   localparam int EVENT_WRITE = 1;
   localparam int EVENT_SKIP = 2;
   localparam int EVENT_SPAN = 3;
+  localparam int EVENT_CUT = 4;
 
   localparam int STATUS_RUNNING = 0;
   localparam int STATUS_BIST = 2;
@@ -357,6 +358,7 @@ module stylus_tb;
   int          expected_windows;
   int          regs_count;
   int          event_count;
+  int          cut_count;
   logic [31:0] expected [0:EXPECT_MAX-1];
   logic [31:0] noise_expected [0:NOISE_MAX-1];
   logic [39:0] regs_list [0:REGS_MAX-1];
@@ -393,8 +395,11 @@ module stylus_tb;
       if (event_list[i] == '1)
         event_count = i;
     check(event_count >= 0, $sformatf("case %s: events.hex has no sentinel", name));
-    for (int i = 0; i < event_count; i++)
+    cut_count = 0;
+    for (int i = 0; i < event_count; i++) begin
       event_list[i][59:44] += 16'(first_word / SWEEP_WORDS);
+      cut_count += int'(event_list[i][63:60] == EVENT_CUT);
+    end
 
     for (int i = 0; i < EXPECT_MAX; i++)
       reports_read[i] = '0;
@@ -405,7 +410,7 @@ module stylus_tb;
         count = i;
     expected_windows = count / REPORT_WORDS;
     check(count > 0 && count % REPORT_WORDS == 0, $sformatf("case %s: reports.hex holds %0d words before its sentinel", name, count));
-    check(expected_windows == stream_words / WINDOW_WORDS, $sformatf("case %s: %0d reports for %0d whole windows", name, expected_windows, stream_words / WINDOW_WORDS));
+    check(expected_windows + cut_count == stream_words / WINDOW_WORDS, $sformatf("case %s: %0d reports and %0d aborted windows for %0d whole windows", name, expected_windows, cut_count, stream_words / WINDOW_WORDS));
 
     for (int i = 0; i < NOISE_MAX; i++)
       noise_read[i] = '0;

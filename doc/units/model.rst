@@ -144,7 +144,14 @@ sample of sweep 0 or sweep 255 sees every write that completed in an earlier
 sweep. A sweep skipped between the last sweep of one window and sweep 0 of the
 next counts in the next window's report, and the NCOs step over it with the
 old frequency word. Reports are never dropped, because the cases hold at most
-nine windows and the FIFO holds 32 reports.
+ten complete windows and the FIFO holds 32 reports.
+
+A window that the stream aborts (a frame word before the last line of sweep
+255) gives no report, and the model drops it whole. The NCOs keep the steps of
+the lines that were sent, and the next window starts at the next sweep.
+``python3 model/chain.py CASE --cut SWEEP:LINES`` follows such a cut, and the
+command line reads a case's skips, cuts and register writes from its
+``events.hex``.
 
 ``python3 model/chain.py tests/cases/workload --skip 700`` prints the report
 words of every complete window of a case, here with stream sweep 700
@@ -221,13 +228,14 @@ gives a report.
      - the pen descends from 26 to 12 pitches over windows 1 to 5 and passes
        the threshold in window 3
    * - ``session``
-     - 9
+     - 10 and one aborted
      - no pen in window 1, a landing in the middle of window 2, still poses
        at the panel's edges in windows 3 to 5 and inside in window 6, new tip
        and ring carriers from window 7, a contact level above the tip's
        amplitude in window 8, one skipped sweep, two sweeps held by EXTEST,
-       settings other than their reset values, and tones at the frequencies
-       of bins 3 and 5
+       settings other than their reset values, tones at the frequencies
+       of bins 3 and 5, and a window aborted just after line 0 of its last
+       sweep, followed by window 9
 
 ``python3 model/check_model.py`` writes the cases again into
 ``build/model/cases`` and compares every file byte for byte with

@@ -98,6 +98,9 @@ the same reports for any time up to the next copy of that register. Kind 2
 asks for the sweep to be skipped. Kind 3 says that lines ``payload[39:32]``
 to ``payload[31:24]`` of the sweep all carry the word ``payload[11:0]``, which
 the bench also drives through the boundary register for part of that sweep.
+Kind 4 cuts the sweep after its first ``payload[5:0]`` lines. The AFE then
+goes on with line 0 of the next sweep, whose frame aborts the window, so a cut
+belongs in the last sweep of a window.
 
 The case's register writes go out after reset, before the stream, except the
 gain trims. These enter only the correction, which the learning window does
@@ -121,7 +124,7 @@ The session case
 ~~~~~~~~~~~~~~~~
 
 The ``afe`` run needs 33 windows before the report FIFO overflows, so the
-first nine of them play the session case and are checked bit for bit. The
+first ten reports come from the session case and are checked bit for bit. The
 session runs on the workload's panel, so the run can go on into the workload
 stream without learning again. Its settings are not the reset values, and
 tones at the frequencies of bins 3 and 5 reach every line.
@@ -160,6 +163,12 @@ tones at the frequencies of bins 3 and 5 reach every line.
    * - 8
      - moving, now reported in hover
      - one sweep skipped
+   * - cut
+     - comes to rest
+     - cut after line 0 of sweep 255, which aborts the window (below)
+   * - 9
+     - at rest, in hover
+     -
 
 The settings written in windows 2 to 6 and their times from the first sample
 of sweep 255 are given below. Negative times count back from the report
@@ -196,6 +205,18 @@ words gave the skip, four gave none, and nine made the FIFO overflow. The
 model gets the skipped sweep from ``events.hex``, so the report, its skip
 count and the noise floors are exact, and the one ``IRQ_STATUS.sweep_skipped``
 comes in the skip's window.
+
+Abort. After window 8 the AFE plays one more window up to line 0 of its sweep
+255 and then sends the frame word of the next sweep. ``afe_rx`` finds that
+frame in place of line 1 and aborts the window at its next issue slot, while
+line 0 is still on its way through the slices, which must drop it. The frame
+starts the next window at once. The model gets the cut from ``events.hex``. It
+drops the window, counts the NCO step of the one line sent, and starts window
+9 at the next sweep, so window 9's report and noise floors are exact. The
+abort interrupt must come alone, and in our runs it rose 10 cycles after the
+first sample of sweep 255. A slice that let line 0 through would start a
+baseline pass with it, and window 9's noise floors would then count that line
+too.
 
 EXTEST while the chip works. The SAMPLE/PRELOAD instruction loads a boundary
 vector that holds ``afe_data`` at the span's word, ``rst_n`` and ``spi_cs_n``
@@ -242,8 +263,9 @@ Runs
        event's cycle or before leaves the bit set.
      -
    * - ``afe``
-     - The session case, its nine reports held in the report FIFO and
-       compared bit for bit at the end, its noise floors at each interrupt.
+     - The session case with its cut window, its ten reports held in the
+       report FIFO and compared bit for bit at the end, its noise floors at
+       each interrupt.
        Then the workload stream with ``afe_clk`` 200 ppm fast for six
        windows, where sweeps are skipped and no window is lost. Then
        ``afe_clk`` stops for 1 us, ``afe_frame`` comes at line 20 of the last
@@ -328,7 +350,9 @@ from ``signoff run --only design,bench`` on the RTL, on a machine with a load
 average of about 15. A second run of the check took 26.2 s in all. The same
 check on the bench before the session case took
 43 s, when the ``cases`` run still played five cases from reset and the
-``spi`` run replayed the workload for the settings hold.
+``spi`` run replayed the workload for the settings hold. The ``afe`` row's
+simulated time includes the session's cut window, which was added after these
+CPU times were taken and costs 0.245 ms, about 2.5% of the run.
 
 .. list-table::
    :header-rows: 1
@@ -346,7 +370,7 @@ check on the bench before the session case took
      - 0.99 ms
      - 2.1 s
    * - ``afe``
-     - 9.75 ms
+     - 10.00 ms
      - 17.1 s
    * - ``resets``
      - 1.26 ms
@@ -358,15 +382,25 @@ check on the bench before the session case took
      - 2.31 ms
      - 4.3 s
    * - all
-     - 18.2 ms
+     - 18.5 ms
      - 32.1 s
+
+The cut window was measured on the working tree of 2026-12-25. The bench
+check of ``signoff run signoff/stylus.toml --only
+lock,design,bench,coverage,mutants -j 4`` took 26.9 s of CPU for the seven
+runs before it and 34.2 s after it, but the machine was loaded by other jobs
+and most runs grew by more than the ``afe`` run's 2.5%. Run one at a time,
+twice each, the ``afe`` run took 14.7 and 18.2 s before the cut window and
+15.2 and 16.5 s with it, so the cost is below what the load changes.
 
 Other results of the same runs follow. A complete BIST run takes 3,599
 cycles from Update-IR to the memories-overwritten interrupt, and ``trst_n``
 one cycle or more after Update-IR still lets a run start. After ``rst_n``
 rises, SPI frames are taken from the third cycle on. The session's report
 interrupts come 1,208 to 1,279 cycles after the first sample of sweep 255
-once a pen is found, and its EXTEST spans hold ``afe_data`` from line 23 or
+once a pen is found. Window 9 reports at 1,281 cycles, because the frame that
+aborted the cut window waited one issue slot, so the AFE FIFO has held one
+more word since. The EXTEST spans hold ``afe_data`` from line 23 or
 24 to line 45 or 46 of their sweeps.
 
 At 200 ppm the ``afe`` run sees 9 sweeps skipped in six windows, one in about
@@ -381,6 +415,8 @@ three random starts and from all ones. With the monitor as described above, all
 56 of these runs pass (seven runs, four starts, two netlists). They were run
 with the sign-off's own build and run commands on the netlists of its last
 gate-level check, and the sign-off's check itself has not been run again since.
+The ``afe`` run on the netlists has not been repeated since the session case
+gained its cut window.
 
 Mutants
 ~~~~~~~
@@ -388,7 +424,9 @@ Mutants
 ``signoff run signoff/stylus.toml --only mutants`` draws 30 mutants over all
 modules and 20 in control logic. A survivor gets a better test, and the RTL
 is never changed to remove one. The table gives the results with the default
-draw and with ``--seed 2``.
+draw, from ``signoff run signoff/stylus.toml --only
+lock,design,bench,coverage,mutants -j 4``, and with ``--only mutants --seed 2
+-j 4``, both run on the working tree of 2026-12-25.
 
 .. list-table::
    :header-rows: 1
@@ -398,7 +436,7 @@ draw and with ``--seed 2``.
      - control logic (70% needed)
    * - default
      - 26 of 30, 86.7%
-     - 17 of 20, 85%
+     - 18 of 20, 90%
    * - ``--seed 2``
      - 25 of 30, 83.3%
      - 19 of 20, 95%
@@ -407,9 +445,13 @@ With the default draw the bench first caught 22. The skipped sweep of the
 session case catches a bin 1 NCO that steps wrongly over a skip, the EXTEST
 spans catch a stuck update stage in the input cell of ``afe_data[10]``, and
 the noise floors catch a stuck bit in the bin 3 floor sum and in the bin 3
-oscillator table, which the tone at that bin's frequency makes visible. With
-``--seed 2`` the bench caught 24, and the overflow during the solve of the
-window before catches a solver that cancels its fits on any abort.
+oscillator table, which the tone at that bin's frequency makes visible. The
+cut window of the session catches a bin 0 slice whose squash compares the
+line with 63 the wrong way (``bin_slice.sv:117``), through window 9's noise
+floors. The same check on the tree before the cut window caught 17 of the 20
+in control logic. With ``--seed 2`` the bench caught 24, and the overflow
+during the solve of the window before catches a solver that cancels its fits
+on any abort.
 
 The survivors below change no pin in any run we could build, so we list them
 with the reason instead of a test.
@@ -463,13 +505,21 @@ with the reason instead of a test.
      - The last stage then loads in every cycle, but the order stage below
        it changes only in the cycle before a valid one, so it holds the same
        magnitude when the baseline unit takes it.
+   * - ``bin_slice.sv:117`` (control), bin 2 never squashes
+     - After an abort bin 2 finishes the last-sweep lines already on their
+       way, so its valid rises where bin 0's stays low. The core takes the
+       valid and line from bin 0 alone and loads the magnitudes only when bin
+       0's is valid. In bin 2 every stage then loaded whenever it did in bin
+       0, from the same sums, so the magnitude taken is the correct one.
+   * - ``peak_window.sv:40`` (control), ``pending`` of the ring window
+       without reset
+     - ``pending`` is read only by itself and by the tail gates, whose
+       enables need ``update``. After a reset the first update is always for
+       line 0 of an axis, because a baseline pass starts only at line 0 and a
+       cancel empties its whole pipeline. Line 0 counts as a new peak, so it
+       clocks all three tail words with 0 and loads ``pending`` with 3 from
+       any old value.
 
-Three control survivors of the default draw stay open. ``bin_slice.sv:117``
-(two mutants) removes the squash of a slice's in-flight last-sweep samples.
-Without it, an abort within a few cycles of line 0 of sweep 255 lets that
-line's magnitude start a stale pass, which shows only in the next window's
-noise floors and in one more tracking step of line 0's baseline. A test needs
-such an abort followed by an exact window, and the chain model does not
-follow aborts. ``peak_window.sv:40`` takes the reset from ``pending``, but
-every axis starts with line 0, which counts as a new peak and loads it before
-any tail word is taken.
+Both ``bin_slice.sv:117`` mutants also break the assertion in ``stylus_core``
+that keeps the slices in step, but the mutants check reads the RTL without
+its assertions.

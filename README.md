@@ -46,7 +46,7 @@ change now needs a reason from a report, a review or a failing test.
 | heavier workload | the pen workload or BIST | pen workload 91.2 mW against BIST 74.0 mW (own script, typical corner) | r05 |
 | bench | all runs pass | 7 of 7 on RTL, 56 of 56 at gate level | r05 |
 | coverage | 90% lines and branches | 98.3% lines, 95.6% branches | r05 |
-| mutants | 85% of 30, 70% of 20 in control logic | 86.7% and 85.0% | r05 |
+| mutants | 85% of 30, 70% of 20 in control logic | 86.7% and 90.0% | bench run of 2026-12-25, before r09 |
 | LVS, antennas, routing opens and shorts | clean | clean | r05 |
 | clock slew | 150 ps at the typical corner | 240.5 ps on 12 pins of one leaf | r05 |
 | DRC | clean | 439,098 markers in r05, almost all the fill's small Metal1 and Metal2 squares; with the fill deck of 0656e36 only NW.b1 (260) is left, and LVS still passes | r05; r07 |
