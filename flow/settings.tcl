@@ -100,11 +100,6 @@ set bin_strip_height 300.0
 # between n-wells. Back to back, 1.28 um gave 260 markers and 1.88 um none.
 set macro_well_spacing 1.8
 set bin_pair_gap 2.28
-# Each strip's fence reaches this far west and east of its pair's macros
-set bin_strip_reach {
-  {60 55}
-  {10 50}
-}
 set baseline_sram_origin {60 865}
 set fifo_sram_origin {700 1565}
 set macro_halo 20.0

@@ -180,10 +180,10 @@ at the part's centre. The limit was 500 um for gates of 16 registers or more
 until r05, where a copy of 8 registers in bin 3's magnitude stage was left
 whole and the tree builder gave it a small H-tree without sink clusters. One
 leaf of it drove four registers 520 um apart, with 243 ps of clock slew at the
-typical corner against the sign-off's 150 ps. With the 200 um limit and the
-slice fences, r08's clock-tree stage made 473 copies, and no leaf net's
-registers span more than 270 um (``cts_leaves.txt``, against 795 um on r07's
-chip). On one placement the registers of ``core_clk`` arrived
+typical corner against the sign-off's 150 ps. With the 200 um limit, the
+clock-tree stage of the fenced trial r08b made 473 copies, and no leaf net's
+registers spanned more than 270 um (``cts_leaves.txt``, against 795 um on
+r07's chip). On one placement the registers of ``core_clk`` arrived
 between 2.47 and 3.71 ns at the slow corner without the copies and between
 2.51 and 2.96 ns with them, and hold repair needed 437 buffers instead of
 1,261. With six bins the script made 78 copies, and the registers arrive

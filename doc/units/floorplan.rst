@@ -185,14 +185,16 @@ along the west edge, the baseline unit above the south-west column, the solver
 and the host in the north and the TAP and BIST controller next to the east
 pads. Every macro has a 20 um keep-out in which no row is left.
 
-The slices of each pair are fenced into their strip for global placement.
-The fence spans the strip between the two macros, and in x it reaches from
-60 um west of the macros to 55 um east of them in the south-west column (the
-core's west edge to x = 899.5) and from 10 um west to 50 um east in the
-north-east column (x = 905 to 1,749.5). Without fences about 1,500 of bin 3's
-cells went behind its macro and the baseline SRAM in r05, and one of its clock
-gates then drove registers 520 um apart. The fences are taken off after global
-placement, so the buffers of later repairs are legalized where they are put.
+The slices are not fenced into their strips. In r05 about 1,500 of bin 3's
+cells went behind its macro and the baseline SRAM, so exclusive fences over
+the strips were tried for global placement (runs r08 to r08c). They cost 19%
+of wire length at placement (5.08 against 4.28 m of global routes), mostly
+inside the bins and in the host and solver that they pushed aside, and the
+elbow between the two columns and the pin rows of bin 4 then overflowed in
+global routing. After the clock tree, 72 extra passes of the global router
+and its detours left setup at -5.65 ns, and the run stopped there. The clock
+gates that the spread left with distant registers are split by the clock-tree
+stage instead (see the back end's clock trees).
 
 Power grid
 ~~~~~~~~~~
