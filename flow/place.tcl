@@ -26,6 +26,11 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use_cells
 
 # Global placement
-global_placement -timing_driven -routability_driven -density $place_density
+# The placer's second timing-driven pass with kept repairs stopped it on a
+# failed assertion in the timer's required times (Rebuffer::fullyRebuffer)
+# in five of eight runs since r08, and no first pass ever did. One pass is
+# kept, late enough (25% overflow) for its buffers to stay where it puts them.
+global_placement -timing_driven -routability_driven -density $place_density \
+  -timing_driven_net_reweight_overflow {25}
 global_connect
 write_db $build_dir/global.odb
