@@ -20,7 +20,7 @@ $(eval $(call inputs,scan,$(SETTINGS) flow/scan_stitch.tcl))
 $(eval $(call inputs,cts,$(SETTINGS) $(MODE_SDC) flow/cts.tcl flow/repair_mode.tcl))
 $(eval $(call inputs,groute,$(SETTINGS) $(MODE_SDC) flow/route.tcl flow/repair_mode.tcl))
 $(eval $(call inputs,route,$(SETTINGS) $(SDC) flow/route.tcl))
-$(eval $(call inputs,eco,$(SETTINGS) $(MODE_SDC) flow/eco.tcl))
+$(eval $(call inputs,eco,$(SETTINGS) $(MODE_SDC) flow/eco.tcl flow/clock_slew.tcl))
 $(eval $(call inputs,finish,$(SETTINGS) flow/finish.tcl flow/finish_fill.drc))
 
 # Scan chains in placement order, after global placement
@@ -52,11 +52,16 @@ $(B)/eco.odb: $(B)/route.odb $(B)/eco.inputs
 	for spef in spef slow.spef fast.spef; do cp $(B)/route.$$spef $(B)/eco.$$spef; done
 	cp $(B)/route.odb $(B)/eco.odb.new
 	mv $(B)/eco.odb.new $(B)/eco.odb
+	SLEW_SPEF=$(B)/eco.spef SLEW_LIST=$(B)/reports/clock_slew_pins.txt \
+	  $(OPENROAD) flow/clock_slew.tcl 2>&1 | tee $(B)/logs/eco_clock_slew.log
 	round=0; \
 	for mode in func $(TEST_MODES) func; do \
 	  round=$$((round + 1)); \
-	  ECO_MODE=$$mode $(OPENROAD) flow/eco.tcl 2>&1 | tee $(B)/logs/eco_$${round}_$$mode.log; \
+	  slew_list=$$([ $$round -eq 1 ] && echo $(B)/reports/clock_slew_pins.txt || true); \
+	  ECO_MODE=$$mode ECO_CLOCK_SLEW=$$slew_list $(OPENROAD) flow/eco.tcl 2>&1 | tee $(B)/logs/eco_$${round}_$$mode.log; \
 	done
+	SLEW_SPEF=$(B)/eco.spef SLEW_LIST=$(B)/reports/clock_slew_final.txt \
+	  $(OPENROAD) flow/clock_slew.tcl 2>&1 | tee $(B)/logs/eco_clock_slew_final.log
 
 # Fillers, metal fill, final netlist and GDS with seal ring and fill
 finish: $(B)/final.gds

@@ -35,6 +35,32 @@ foreach net [$block getNets] {
   set before_pins([$net getName]) [lsort [lmap iterm [$net getITerms] {$iterm getId}]]
 }
 
+# Clock pins over the slew limit
+# The tree builder can hang a register on an upper net of the tree, far from
+# its other loads (r09: bin 3's check_stage1_reg, 223 um from its buffer, at
+# 180.5 ps against 150 ps). Each register listed by flow/clock_slew.tcl gets a
+# clock buffer of its own beside its pin, ahead of the timing repair.
+if {[info exists ::env(ECO_CLOCK_SLEW)] && $::env(ECO_CLOCK_SLEW) ne ""} {
+  set handle [open $::env(ECO_CLOCK_SLEW)]
+  set clock_pins [lmap line [split [string trim [read $handle]] "\n"] {lindex $line 0}]
+  close $handle
+  set dbu [$block getDbUnitsPerMicron]
+  set clock_buffers 0
+  foreach name $clock_pins {
+    if {$name eq ""} {
+      continue
+    }
+    set pin [get_pins $name]
+    set box [[sta::sta_to_db_pin $pin] getBBox]
+    incr clock_buffers
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pin \
+      -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]] \
+      -buffer_name eco_clock_$clock_buffers -net_name eco_clock_net
+    [[sta::sta_to_db_pin $pin] getNet] setSigType CLOCK
+  }
+  puts "eco: $clock_buffers clock pins given a buffer of their own"
+}
+
 # Repair
 # The corners' SPEFs are extracted as the sign-off extracts them, and on r07's
 # chip the timer here read the sign-off's slack to the picosecond at the slow

@@ -45,9 +45,10 @@ flops of ``core_clk`` and ``afe_clk`` go on the chains, and the 143 flops of
 tie-low cell of their own. A flop on any other clock, or on a falling edge of a
 scan clock, stops the script, since the chains have no rule for it.
 
-With six bins the chains hold 7,216 flops, 1,202 or 1,203 on each chain, so
-the lengths differ by one flop, 0.08% against the specification's 2%. One load
-of the chains at the 25 MHz shift clock takes 1,203 x 40 ns = 48.1 us.
+With six bins the chains hold 7,185 flops, 1,197 or 1,198 on each chain
+(r09), so the lengths differ by one flop, 0.08% against the specification's
+2%. One load of the chains at the 25 MHz shift clock takes 1,198 x 40 ns =
+47.9 us.
 
 .. list-table::
    :header-rows: 1
@@ -60,32 +61,32 @@ of the chains at the 25 MHz shift clock takes 1,203 x 40 ns = 48.1 us.
    * - 0
      - ``afe_data[0]``
      - ``afe_ctl_clk``
-     - 1,202
+     - 1,197
      - 23
    * - 1
      - ``afe_data[1]``
      - ``afe_ctl_data``
-     - 1,203
+     - 1,198
      - 24
    * - 2
      - ``afe_data[2]``
      - ``afe_ctl_strobe``
-     - 1,203
+     - 1,197
      - 24
    * - 3
      - ``afe_data[3]``
      - ``spi_miso``
-     - 1,202
+     - 1,198
      - 24
    * - 4
      - ``afe_data[4]``
      - ``host_irq``
-     - 1,203
+     - 1,197
      - 24
    * - 5
      - ``afe_data[5]``
      - ``gpio[0]``
-     - 1,203
+     - 1,198
      - 24
 
 The order follows the placement. The flops of each clock are sorted along
@@ -140,7 +141,11 @@ the run. That delay is the chain's length.
 
 The script fails unless each chain carries the pattern at exactly the length
 that the stitch script reported and the six lengths lie within 2% of each
-other. A missing tool, netlist or report, a build error and a time-out fail
+other. It also reads the chain table of the test pin map
+(``flow/test_pin_map.py``, from the stitch reports), checks at 32 points of
+the run that every flop and lockup latch of the netlist holds the bit that
+its place in that table implies, and pulses ``afe_clk`` and ``core_clk``
+alone to check each flop's clock against the table. A missing tool, netlist or report, a build error and a time-out fail
 too. On a netlist with one ``SCD`` tied low in chain 2 and one flop bypassed in
 chain 4 it reported chain 2 as broken and chain 4 as 1,364 flops against
 1,365, and failed.
@@ -371,6 +376,16 @@ So do the nets of the SRAMs and pads, because the router leaves diagonal jogs
 at their off-grid pins and refuses to read them back (DRT-1010). The antenna
 rounds follow as in routing, and the session extracts the parasitics again
 for the next one.
+
+Before the first round, ``flow/clock_slew.tcl`` times the routed chip at the
+typical corner on the nominal extraction, as the sign-off times clock slew,
+and lists every register clock pin over 140 ps (the sign-off's limit is
+150 ps). The first round gives each listed pin an ``sg13g2_buf_4`` of its
+own beside it, ahead of its timing repair, and the same script reports the
+worst pin again after the last round (``clock_slew_final.txt``). On r09's
+chip it read 180.5 ps on the one pin that the sign-off found at 180.55 ps, a
+register that the tree builder had hung on an upper net of the tree, 223 um
+from its buffer. One round with the buffer took it to 118.6 ps.
 
 The ECO repairs with 0.05 ns of setup margin and 0.04 ns of hold margin,
 which only cover the nets that it changes and times on their global routes
