@@ -27,7 +27,7 @@ take no number. These are the pin numbers of the BSDL, whose pin map
 ``flow/bsdl_pin_map.py`` writes from the pad ring in the flow's settings. Its
 ``--check`` fails when the BSDL and the ring differ, and with ``--odb`` it
 compares the ring with the pads of a placed database. On the routed database
-of r07 it found every pad in this order.
+of r07, and in the own checks of r09, it found every pad in this order.
 
 .. csv-table::
    :header: pin, side, pad, cell, x, y
@@ -272,8 +272,7 @@ Power and IR drop
 The static IR-drop limit is 2% per rail at 1.25 times the heavier of the pen
 workload and BIST on all SRAMs, which is 1.6% at that workload itself. The pen
 workload is the heavier, so the sign-off runs its IR-drop check on it. All
-figures are from run r05, ``make signoff`` from a clean checkout on the files
-of ef4efab.
+figures are from run r09, ``make signoff`` from a clean checkout on 451e6a5.
 
 .. list-table::
    :header-rows: 1
@@ -284,20 +283,20 @@ of ef4efab.
      - IR drop
    * - pen workload (bench run ``workload``)
      - the sign-off's power and IR-drop checks
-     - 86.8 mW
-     - 1.092% on VDD, 0.934% on VSS
+     - 94.9 mW
+     - 1.220% (14.6 mV)
    * - pen workload
      - our comparison of the two workloads (``tests/gate/power.sh``, typical
-       corner, 3,593 ``core_clk`` cycles of each)
-     - 91.2 mW
+       corner)
+     - 99.2 mW
      - not run
    * - BIST on all eight SRAMs
      - the same comparison
-     - 74.0 mW
+     - 81.3 mW
      - not run
 
-At 1.2 V the heavier figure is about 76 mA on VDD. No IR-drop run was made
-for BIST, and at 19% less power it is expected below the pen workload's. The
+At 1.2 V the heavier figure is about 83 mA on VDD. No IR-drop run was made
+for BIST, and at 18% less power it is expected below the pen workload's. The
 power of the I/O supply into the board loads is not in these figures, and
 ``afe_ctl_clk`` alone takes about C V² f = 10 pF x (3.3 V)² x 16.67 MHz =
 1.8 mW from IOVDD.
@@ -306,26 +305,24 @@ Open items
 ----------
 
 The chip is not signed off. The last ``make signoff`` from a clean checkout
-(r05) ended with SIGNOFF FAIL, and two later runs on its routed chip (r06 and
-r07) closed hold and then setup in every mode with the ECO, without a new
-run from an empty build. The sign-off's open items are these:
+(r09) ended with SIGNOFF FAIL. Setup and hold passed in every mode and corner,
+and DRC and LVS came out clean. These items are open:
 
-* One leaf of the ``core_clk`` tree, behind a clock-gate copy in bin 3's
-  magnitude stage, has a clock slew of 240.5 ps at the typical corner against
-  150 ps (243.3 ps in r07), because its sinks lie 500 um apart.
-* Each GPIO pad pin sees 10.29 pF against 10 pF, because the pad's own
-  0.27 pF comes on top of the specification's 10 pF board load and the kit's
-  bidirectional pads are characterized only up to 10 pF. No pad of the kit
-  can pass. Until this is settled, a GPIO board load of at most 9.7 pF keeps
-  the pads inside their tables. In r07, 25 pins were also over their slew
-  limit (at most 2.78 ns against 2.507 ns).
+* One register clock pin (bin 3's ``u_sram/check_stage1_reg``) has a clock
+  slew of 180.55 ps at the typical corner against 150 ps, because the tree
+  builder hung it 223 um from its buffer. The flow's ECO now gives such a pin
+  a buffer of its own, which has not yet been through a full run.
+* Six pads see more than 10 pF: the four GPIO pads 10.29 pF and the
+  tri-state ``spi_miso`` and ``tdo`` pads 10.25 pF. The pad's own pin
+  capacitance comes on top of the specification's 10 pF board load, and the
+  kit's bidirectional and tri-state pads are characterized only up to 10 pF,
+  so no pad of the kit can pass. A board load of at most 9.7 pF on these six
+  pins keeps the pads inside their tables.
 * The sign-off's routing check counts the 34 signal ports, which are bond
   pads on TopMetal2, as wiring above Metal5. This is a fault of the check.
   The routed signal wire on TopMetal1 and TopMetal2 is 0 um, as required.
-* DRC finds 260 NW.b1 markers in the 1.28 um gap between the SRAMs of bins 1
-  and 2, where the rule wants 1.8 um. A gap of 1.88 um cleared them in a copy
-  of the GDS, and the flow's settings now ask for 2.28 um, but no chip has
-  been placed with it yet.
+* Our own clock check finds 0.941 ns of ``core_clk`` skew at the slow corner
+  against its budget of 0.75 ns. Timing closed in every mode with it.
 
 One item for the package and test programs is outside the sign-off. The
 IDCODE's manufacturer field is 0 until one is assigned.

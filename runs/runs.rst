@@ -4,8 +4,8 @@ Runs
 Each row is one run of the flow on the full chip. Stage is the last stage
 reached. Slack is setup at the slow corner with the func constraints: before
 any clock tree (ideal clocks) for r01 and r02, and from the sign-off's
-extracted timing for r03 and r05, where hold is the worst over every mode and
-corner.
+extracted timing for r03, r05 and r09, where hold is the worst over every mode
+and corner.
 Area is standard-cell area without the macros.
 
 .. list-table::
@@ -104,6 +104,29 @@ Area is standard-cell area without the macros.
      - not recorded
      - not recorded
 
+   * - r08b
+     - 0d3914b, fenced slice strips (trial)
+     - global route, stopped
+     - -5.651 before repair
+     - -396.2 before repair
+     - -1.760 before repair
+     - 0 after 72 extra passes
+     - not run
+     - not recorded
+     - not recorded
+     - 54.5% placed
+   * - r09
+     - 451e6a5, make signoff from a clean checkout
+     - GDS, whole sign-off
+     - +0.170
+     - 0
+     - +0.031
+     - 0
+     - 0
+     - 71,768 final
+     - 1,158,723
+     - 61.6%
+
 Records: ``r01_eight_bins.rst``, ``r02_six_bins.rst``,
 ``r03_first_routed.rst``, ``r04_folded_booth.rst``, ``r05_make_signoff.rst``, ``r06_eco_margins.rst``
-(r06 and r07).
+(r06 and r07), ``r08_corners_and_fences.rst`` (r08 to r08c), ``r09_make_signoff.rst``.

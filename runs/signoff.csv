@@ -1,17 +1,17 @@
 name,figure,value
 stylus,bench_cycles_per_solution,32767.7
 stylus,bench_report_latency_cycles,1154
-stylus,cell_area_um2,1.07955e+06
+stylus,cell_area_um2,1.15872e+06
 stylus,core_area_um2,3.04819e+06
 stylus,die_area_um2,6.0984e+06
-stylus,excepted_endpoints,16883
+stylus,excepted_endpoints,16871
 stylus,exceptions,50
-stylus,hold_slack_ns,-0.001589
+stylus,hold_slack_ns,0.03067
 stylus,max_delays_ns,7.5
 stylus,multicycles,13
 stylus,period_ns,7.5
-stylus,power_mw,86.8472
-stylus,setup_slack_ns,-0.360862
+stylus,power_mw,94.864
+stylus,setup_slack_ns,0.169558
 stylus,synth_cells,58872
-stylus,timed_endpoints,102060
-stylus,wire_length_um,3.46357e+06
+stylus,timed_endpoints,111166
+stylus,wire_length_um,3.61249e+06

@@ -13,51 +13,57 @@ report FIFO), scan, March BIST and an IEEE 1149.1 TAP, and `core_clk` runs at
 
 ![Routed chip](runs/routed.png)
 
-The picture is the routed chip of run r05: the pad ring, the L-shaped core
+The picture is the routed chip of run r09: the pad ring, the L-shaped core
 with the south-east notch kept free, the bin macros in two columns facing
 their logic strips, the baseline SRAM at the elbow and the report FIFO under
 the north pads. The placed chip of r02 is in `runs/placed.png`.
 
-**Status: not signed off. RTL freeze is declared.** `make signoff` has run
-end to end from a clean checkout once (r05): SIGNOFF FAIL with 22 checks
-passed, LVS, antennas, IR drop, equivalence and gate-level simulation among
-them. Clock slew on one leaf, the gpio pads' capacitance, pin slew and the
-NW.b1 markers between two bin macros are open, and every known miss is listed
-with its figure and cause in `signoff/pending`.
-Two later runs on r05's routed chip (r06 with the whole sign-off, r07 with
-its slack, electrical and clock checks, `runs/r06_eco_margins.rst`) closed
-hold and then setup in every mode with the ECO of d0b86f0. They are not a
-`make signoff` from an empty build. The RTL is frozen as of 417a572, with the outline of the floorplan section of
-the specification, which gives 51.7% utilization at the floorplan. An RTL
-change now needs a reason from a report, a review or a failing test.
+**Status: not signed off. RTL freeze is declared.** The last `make signoff`
+from a clean checkout is r09, on 451e6a5: SIGNOFF FAIL with 26 checks
+passed. Setup and hold passed in every mode and corner, DRC and LVS came out
+clean, and no pin was over its slew limit. One register clock pin failed the
+clock slew limit (180.55 ps against 150 ps), and the ECO of the current
+commit gives such a pin a clock buffer of its own, which no `make signoff`
+has run yet. Open in `signoff/pending` are that pin, six pads whose 10 pF
+board load the kit's bidirectional and tri-state pads cannot take, and the
+`tool:` row below. Our own clock check also failed on the `core_clk` skew at
+the slow corner (0.941 ns against its 0.75 ns budget). The RTL is frozen as
+of 417a572, with the outline of the floorplan section of the specification,
+which gives 51.7% utilization at the floorplan. An RTL change now needs a
+reason from a report, a review or a failing test.
 
 ## Targets and results
 
-| target | specification | measured | run |
-|---|---|---|---|
-| clock | 7.5 ns (133.33 MHz), every mode at both corners | setup -0.361 ns at the slow corner on 11 endpoints (func, capture, bist, tap), +1.126 ns typical, +1.578 ns fast (r05); +0.050 ns at the slow corner in every mode after the ECO with the sign-off's derating as margin (r07, slack check only) | r05, r07 |
-| hold | every mode at both corners, shift included | -0.0016 ns on one SCD pin at the fast corner (r05); +0.031 ns (r06), +0.034 ns (r07) | r05, r06, r07 |
-| cells | about 32,000 (ceiling 64,000) | 58,872 synthesized with six bins (57,140 logic cells), 67,400 in the final netlist | r05 |
-| bins | 6 to 10, planned 8 | 6 | r01, r02 |
-| utilization over the L-shaped core | 52% at RTL freeze | 51.7% at the floorplan, 53.4% placed, 58.4% routed | r05 |
-| throughput | one solution per window, at most 32,768 cycles | 32,767.7 cycles (bench `workload`) | r05 |
-| report latency | at most 2,048 cycles | 1,154 cycles (bench `workload`) | r05 |
-| IR drop | 1.6% at the heavier workload | 1.092% (VDD), 0.934% (VSS) at 86.8 mW | r05 |
-| heavier workload | the pen workload or BIST | pen workload 91.2 mW against BIST 74.0 mW (own script, typical corner) | r05 |
-| bench | all runs pass | 7 of 7 on RTL, 56 of 56 at gate level | r05 |
-| coverage | 90% lines and branches | 98.3% lines, 95.6% branches | r05 |
-| mutants | 85% of 30, 70% of 20 in control logic | 86.7% and 90.0% | bench run of 2026-12-25, before r09 |
-| LVS, antennas, routing opens and shorts | clean | clean | r05 |
-| clock slew | 150 ps at the typical corner | 240.5 ps on 12 pins of one leaf | r05 |
-| DRC | clean | 439,098 markers in r05, almost all the fill's small Metal1 and Metal2 squares; with the fill deck of 0656e36 only NW.b1 (260) is left, and LVS still passes | r05; r07 |
-| scan | six chains within 2% | 6 chains of 1,197 or 1,198 flops, 6 lockup latches; shift simulation passed on the final netlist | r05 |
+All figures are from r09 (`runs/r09_make_signoff.rst`) unless a row says
+otherwise.
 
-Runs: r05 is `make signoff` in a fresh clone, on the files of ef4efab (see
-`runs/r05_make_signoff.rst` for how the clone moved from dcddabe while the
-run was before the stages concerned). Earlier runs: r01 and r02 are
-placements of ca01235 (eight bins) and c6cb82b, r03 the first routed chip
-(placement of c6cb82b, back end of 285c90d), r04 a fresh build of ec3a35c
-through global routing. The table of runs is `runs/runs.rst`.
+| target | specification | measured |
+|---|---|---|
+| clock | 7.5 ns (133.33 MHz), every mode at both corners | setup +0.170 ns at the slow corner, +1.521 ns at the fast corner (func, capture, bist); shift +1.510 ns, tap +0.203 ns |
+| hold | every mode at both corners, shift included | +0.031 ns at the fast corner in every mode |
+| cells | about 32,000 (ceiling 64,000) | 58,872 synthesized with six bins (57,140 logic cells), 71,768 in the final netlist |
+| bins | 6 to 10, planned 8 | 6 (r01, r02) |
+| utilization over the L-shaped core | 52% at RTL freeze | 51.7% at the floorplan (r05), 54.4% placed, 61.6% routed |
+| throughput | one solution per window, at most 32,768 cycles | 32,767.7 cycles (bench `workload`) |
+| report latency | at most 2,048 cycles | 1,154 cycles (bench `workload`) |
+| IR drop | 1.6% at the heavier workload | 1.220% (14.6 mV) at 94.9 mW |
+| heavier workload | the pen workload or BIST | pen workload 99.2 mW against BIST 81.3 mW (own script, typical corner) |
+| bench | all runs pass | 7 of 7 on RTL, 56 of 56 at gate level (7 runs, 4 starts, both netlists) |
+| coverage | 90% lines and branches | 98.3% lines, 95.7% branches |
+| mutants | 85% of 30, 70% of 20 in control logic | 86.7% (26 of 30) and 90.0% (18 of 20) |
+| LVS, antennas, routing opens and shorts | clean | clean |
+| clock slew | 150 ps at the typical corner | 180.55 ps on one register clock pin |
+| clock skew (own check) | 10% of the period | `core_clk` 0.941 ns at the slow corner, 0.529 ns at the fast corner |
+| DRC | clean | 0 markers |
+| pad capacitance | 10 pF board load | 10.29 pF on the gpio pads and 10.25 pF on `spi_miso` and `tdo`, beyond the kit's pad tables |
+| scan | six chains within 2% | 6 chains of 1,197 or 1,198 flops, 6 lockup latches; shift simulation passed on the final netlist, with every flop's place and clock |
+
+Runs: r09 is `make signoff` in a fresh clone of 451e6a5 with an empty build
+folder. Earlier runs: r01 and r02 are placements of ca01235 (eight bins) and
+c6cb82b, r03 the first routed chip, r04 a fresh build through global routing,
+r05 the first `make signoff` from a clean checkout (ef4efab), r06 and r07 ECOs
+on r05's routing, r08 to r08c placements with fenced slice strips, which were
+dropped. The table of runs is `runs/runs.rst`.
 
 The chip is flat, so there is no timing across levels to add.
 
@@ -73,7 +79,7 @@ One item of the sign-off cannot serve this chip and stays open as a `tool:`
 row in `signoff/pending`. Its routing check counts the 34 signal ports as
 wiring above Metal5, because each port is its bond pad on TopMetal2, as on
 any chip with a pad ring. Two goals in `signoff/stylus.toml` stand in for it:
-the routed signal wire on TopMetal1 and TopMetal2 must be 0 um, which r05
+the routed signal wire on TopMetal1 and TopMetal2 must be 0 um, which r09
 met.
 
 ## Building
