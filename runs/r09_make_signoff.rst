@@ -152,7 +152,11 @@ slow corner:
 
 In r05 the same check read 0.734 ns, on the nominal extraction and with 80
 gate copies. It now extracts as the sign-off does (capacitance times 1.12 at
-the slow corner), and the clock-tree stage made 469 copies, each with a small
-tree of its own, which the tree builder does not balance against the rest.
-Which of the two moved the latest registers has not been measured. Timing
-closed in every mode with this skew.
+the slow corner), and the clock-tree stage made 469 copies. Listing the
+arrivals on r09's chip showed the two ends: the earliest registers (2.176 ns)
+sit behind copies of the solver's ``gclk_x`` gate, and the latest (3.117 ns)
+are ungated registers of the baseline SRAM's wrapper on leaves of the
+register tree (``clknet_leaf_84_core_clk_pad_regs``). The tree builder's
+balance between the gated copies and the register tree is thus off by about
+0.9 ns at the slow corner. How much of it the copies add has not been
+measured. Timing closed in every mode with this skew.
