@@ -76,6 +76,79 @@ set hold_margin 0.04
 # load models for every net (EST-0027), after which repair_timing found no
 # setup miss at -0.395 ns, so the ECO repairs timing alone.
 global_route -start_incremental
+
+# Clock skew
+# The project holds each clock's registers to a skew of 10% of its period
+# (0.75 ns for core_clk; signoff/checks/clock_tree.tcl). r09's core_clk
+# registers arrived from 2.176 to 3.117 ns at the slow corner (0.941 ns): the
+# earliest hang straight on the register tree (the solver's multiplier and
+# engine), the latest behind the bins' gated magnitude trees and on the
+# SRAM wrappers' registers. The tree cannot be made earlier at its far end on
+# a routed chip, so in the functional mode each register that arrives more
+# than 0.70 ns before the latest gets a clock buffer ahead of its pin, one for
+# the early pins of each clock net, and the pass repeats while any stay
+# early; the last 50 ps are left for the routing that follows. On r09's
+# final database the 805 registers this would move had at least 0.20 ns of
+# setup slack from their outputs and 0.07 ns of hold slack at their inputs.
+proc core_clk_latencies {} {
+  set clock [get_clocks core_clk]
+  set half [expr {[get_property $clock period] / 2.0}]
+  set latencies {}
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+      continue
+    }
+    set rise [get_property $pin arrival_max_rise]
+    set fall [get_property $pin arrival_max_fall]
+    if {![string is double -strict $rise] || ![string is double -strict $fall] || abs($rise) > 1e9} {
+      error "eco: no clock arrival at [get_full_name $pin]"
+    }
+    dict set latencies [get_full_name $pin] [expr {$rise > $fall ? $rise - $half : $rise}]
+  }
+  return $latencies
+}
+
+set skew_goal 0.70
+set skew_buffers 0
+if {$mode eq "func"} {
+  set dbu [$block getDbUnitsPerMicron]
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    set latencies [core_clk_latencies]
+    set values [dict values $latencies]
+    set latest [tcl::mathfunc::max {*}$values]
+    set floor [expr {$latest - $skew_goal}]
+    puts [format "eco: core_clk registers %.3f to %.3f ns at the slow corner before skew pass %d" \
+      [tcl::mathfunc::min {*}$values] $latest $pass]
+    set groups {}
+    dict for {name latency} $latencies {
+      if {$latency < $floor} {
+        dict lappend groups [get_full_name [get_nets -of_objects [get_pins $name]]] $name
+      }
+    }
+    if {[dict size $groups] == 0} {
+      break
+    }
+    dict for {net names} $groups {
+      set x 0.0
+      set y 0.0
+      foreach name $names {
+        set box [[sta::sta_to_db_pin [get_pins $name]] getBBox]
+        set x [expr {$x + [$box xMin] / double($dbu)}]
+        set y [expr {$y + [$box yMin] / double($dbu)}]
+      }
+      incr skew_buffers
+      insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins $names] \
+        -location [list [expr {$x / [llength $names]}] [expr {$y / [llength $names]}]] \
+        -buffer_name eco_skew_$skew_buffers -net_name eco_skew_net
+      [[sta::sta_to_db_pin [get_pins [lindex $names 0]]] getNet] setSigType CLOCK
+    }
+    puts "eco: skew pass $pass, [llength [dict keys $groups]] clock nets, buffers ahead of [llength [concat {*}[dict values $groups]]] early register pins"
+  }
+  set values [dict values [core_clk_latencies]]
+  puts [format "eco: core_clk registers %.3f to %.3f ns at the slow corner after %d skew buffers" \
+    [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $skew_buffers]
+}
+
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 
