@@ -68,6 +68,8 @@ finish: $(B)/final.gds
 $(B)/final.gds: $(B)/eco.odb $(B)/finish.inputs
 	FINISH_DB=$(B)/eco.odb $(OPENROAD) flow/finish.tcl 2>&1 | tee $(B)/logs/finish.log
 
-# Scan shift simulation on the final netlist
-scan-sim: $(B)/final.gds
-	tests/scan/run.sh $(B)/final.v $(B)/reports/scan_chains.txt 2>&1 | tee $(B)/logs/scan_sim.log
+# Scan shift simulation on the final netlist, against the test pin map's
+# chain table as handed off
+scan-sim: $(B)/final.gds $(B)/views/test_pin_map.txt
+	tests/scan/run.sh $(B)/final.v $(B)/reports/scan_chains.txt $(B)/views/test_pin_map.txt 2>&1 \
+	  | tee $(B)/logs/scan_sim.log

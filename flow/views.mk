@@ -21,8 +21,12 @@ $(eval $(call inputs,views,$(SETTINGS) $(MODE_SDC) flow/views.tcl))
 
 # Every view, then each read back by the tool that takes it: OpenROAD for the
 # abstract, timing models and parasitics, Icarus with the kit's models for the
-# netlist, Yosys with the kit's cells and supply pins for the LVS netlist, and
-# KLayout for the GDS
+# netlist, Yosys with the kit's cells and supply pins for the LVS netlist,
+# KLayout for the GDS, and OpenROAD for each mode's SDC, which must give the
+# same clocks and path group slacks on the final chip as the mode's source
+# constraints. The BSDL view must equal bsdl/stylus.bsd, which the TAP test reads
+# on the final netlist, and the scan shift simulation checks the final netlist
+# against the test pin map's chain table in this folder.
 views: $(VIEW_FILES)
 	@for view in $^; do \
 	  if [[ ! -s $$view ]]; then echo "views: $$view is missing or empty"; exit 1; fi; \
@@ -36,6 +40,18 @@ views: $(VIEW_FILES)
 	  -p 'hierarchy -check -top stylus' \
 	  -p 'select -assert-count 4 stylus/w:VDD stylus/w:VSS stylus/w:IOVDD stylus/w:IOVSS'
 	$(PYTHON_EXE) flow/views_gds.py $(VIEWS)/stylus.gds $(VIEWS)/stylus.lef stylus
+	for mode in $(VIEW_MODES); do \
+	  VIEWS_STEP=sdc_digest VIEWS_SDC=constraints/$$mode.sdc VIEWS_DIGEST=$(VIEWS_CHECK)/$$mode.source.txt \
+	    $(OPENROAD) flow/views.tcl > $(B)/logs/views_check_sdc_$$mode.log 2>&1 & \
+	  VIEWS_STEP=sdc_digest VIEWS_SDC=$(VIEWS)/stylus.$$mode.sdc VIEWS_DIGEST=$(VIEWS_CHECK)/$$mode.view.txt \
+	    $(OPENROAD) flow/views.tcl > $(B)/logs/views_check_sdc_$${mode}_view.log 2>&1 || exit 1; \
+	  wait $$! || { tail -5 $(B)/logs/views_check_sdc_$$mode.log; exit 1; }; \
+	  cmp -s $(VIEWS_CHECK)/$$mode.source.txt $(VIEWS_CHECK)/$$mode.view.txt \
+	    || { echo "views: stylus.$$mode.sdc times the chip unlike constraints/$$mode.sdc"; \
+	         diff $(VIEWS_CHECK)/$$mode.source.txt $(VIEWS_CHECK)/$$mode.view.txt | head -20; exit 1; }; \
+	  echo "views: stylus.$$mode.sdc gives the clocks and slacks of constraints/$$mode.sdc"; \
+	done
+	cmp $(VIEWS)/stylus.bsd bsdl/stylus.bsd
 	@echo "views: $(words $^) views in $(VIEWS), every one read back"
 
 # Layout as the sign-off judged it, and the boundary scan description

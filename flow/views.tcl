@@ -52,6 +52,44 @@ switch $step {
     read_kit lef
     read_db $database
     write_abstract_lef -bloat_occupied_layers $views_dir/$design.lef
+
+    # The supply ports' pins hold the core ring and every strap of the grid
+    # (the grid makes its TopMetal1 and TopMetal2 rings pins), besides the
+    # bond pads. A package or board tool bonds to the pads alone, so each
+    # supply pin keeps only the TopMetal2 bond pads of its net; the rest stays
+    # covered by the obstructions, which block every layer whole.
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set handle [open $views_dir/$design.lef]
+    set text [read $handle]
+    close $handle
+    foreach bterm [$block getBTerms] {
+      if {[$bterm getSigType] ni {POWER GROUND}} {
+        continue
+      }
+      set name [$bterm getName]
+      set rects {}
+      foreach iterm [[$bterm getNet] getITerms] {
+        if {[[[$iterm getInst] getMaster] getName] ne "bondpad_70x70"} {
+          continue
+        }
+        set box [$iterm getBBox]
+        lappend rects [format "        RECT  %g %g %g %g ;" {*}[lmap value \
+          [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {$value / double($dbu)}}]]
+      }
+      if {[llength $rects] == 0} {
+        error "views: no bond pad on the supply net $name"
+      }
+      set port "    PORT\n      LAYER TopMetal2 ;\n[join $rects "\n"]\n    END\n"
+      set pattern "(  PIN $name\n(?:    (?:DIRECTION|USE|SHAPE)\[^\n\]*\n)*)(?:    PORT\n.*?    END\n)+(  END $name\n)"
+      if {[regsub $pattern $text "\\1$port\\2" text] != 1} {
+        error "views: no pin $name in $design.lef"
+      }
+      puts "views: $design.lef pin $name, [llength $rects] bond pads"
+    }
+    set handle [open $views_dir/$design.lef w]
+    puts -nonewline $handle $text
+    close $handle
   }
 
   spef {
@@ -92,6 +130,31 @@ switch $step {
     set ::clock_tree_built 1
     read_sdc constraints/$mode.sdc
     write_sdc -no_timestamp $views_dir/$design.$mode.sdc
+  }
+
+  sdc_digest {
+    # What a set of constraints makes of the final chip: its clocks, and the
+    # slack and total negative slack of every path group at the slow corner,
+    # timed without parasitics. The view of a mode and the mode's source
+    # constraints must give the same digest.
+    read_kit slow
+    read_db $database
+    set ::clock_tree_built 1
+    read_sdc $::env(VIEWS_SDC)
+    set handle [open $::env(VIEWS_DIGEST) w]
+    foreach name [lsort [lmap clock [all_clocks] {get_name $clock}]] {
+      set clock [get_clocks $name]
+      set sources [lsort [lmap pin [get_property $clock sources] {get_full_name $pin}]]
+      puts $handle [format "clock %s period %.4f propagated %s generated %s sources %s" $name \
+        [get_property $clock period] [get_property $clock is_propagated] [get_property $clock is_generated] $sources]
+    }
+    foreach delay {max min} {
+      tee -variable text -quiet [list report_checks -path_delay $delay -format slack_only -digits 4]
+      puts $handle "$delay slack by group\n[string trim $text]"
+      tee -variable text -quiet [list report_tns -$delay -digits 4]
+      puts $handle "$delay [string trim $text]"
+    }
+    close $handle
   }
 
   check {
@@ -146,6 +209,32 @@ switch $step {
     set pins [lsort [lmap mterm [$master getMTerms] {$mterm getName}]]
     if {$pins ne $ports} {
       error "views: the pins of $design.lef are not the chip's ports"
+    }
+    # Each supply pin is the bond pads of its net, each 70 um square on
+    # TopMetal2
+    foreach bterm [$block getBTerms] {
+      if {[$bterm getSigType] ni {POWER GROUND}} {
+        continue
+      }
+      set pads 0
+      foreach iterm [[$bterm getNet] getITerms] {
+        if {[[[$iterm getInst] getMaster] getName] eq "bondpad_70x70"} {
+          incr pads
+        }
+      }
+      set shapes 0
+      foreach mpin [[$master findMTerm [$bterm getName]] getMPins] {
+        foreach box [$mpin getGeometry] {
+          incr shapes
+          if {[[$box getTechLayer] getName] ne "TopMetal2" || [$box getDX] != 70 * [$block getDbUnitsPerMicron]
+              || [$box getDY] != 70 * [$block getDbUnitsPerMicron]} {
+            error "views: $design.lef pin [$bterm getName] has a shape that is not a bond pad"
+          }
+        }
+      }
+      if {$shapes != $pads} {
+        error "views: $design.lef pin [$bterm getName] has $shapes shapes for $pads bond pads"
+      }
     }
     puts "views: $design.lef, [llength $pins] pins"
 

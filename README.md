@@ -110,20 +110,23 @@ on the placed database. Other targets:
 Chip integration takes the chip from the views that `make views` writes
 into `build/flow/views/` from the final database, after the finishing stage.
 The target then reads each view back with the tool that would use it, and
-fails when a view is missing or empty or cannot be read. It takes about four
-minutes on 4 CPUs (three with `-j4`) on the final database of r07.
+fails when a view is missing or empty or cannot be read, when a supply pin
+is more than its bond pads, or when a mode's SDC times the final chip unlike
+the mode's source constraints. It took about four minutes on 4 CPUs (three
+with `-j4`) on the final database of r07; the SDC comparison, added later,
+took 30 s on r09's.
 
 | file | view | read back by |
 |---|---|---|
 | `stylus.gds` | GDS with seal ring and fill, as the sign-off judges it | KLayout, top cell against the abstract's outline |
 | `stylus.v` | netlist without the cells that have no Liberty, like `final.v` | Icarus with the kit's cell models |
 | `stylus.pwr.v` | netlist with supply pins for LVS, all cells but the bond pads | Yosys with the kit's cells and supply pins as blackboxes |
-| `stylus.lef` | abstract: outline, bond pad pins, every layer in use blocked | OpenROAD, pins against the chip's ports |
+| `stylus.lef` | abstract: outline, bond pad pins, every layer in use blocked; a supply pin is the bond pads of its supply pads (the grid's rings and straps are left to the blockage) | OpenROAD, pins against the chip's ports, each supply pin against its net's bond pads |
 | `stylus.slow.lib`, `stylus.typical.lib`, `stylus.fast.lib` | timing model with the port timing of the functional mode | OpenROAD |
 | `stylus.spef` (typical), `stylus.slow.spef`, `stylus.fast.spef` | parasitics extracted as the sign-off extracts them, capacitance times 1.12 and 0.88 at the slow and fast corners | OpenROAD on the final database, every routed net annotated |
-| `stylus.MODE.sdc` | constraints of each mode (func, shift, capture, bist, tap) with propagated clocks | written by OpenROAD |
-| `stylus.bsd` | the BSDL of the boundary register | |
-| `test_pin_map.txt` | scan inputs and outputs and every chain's order | |
+| `stylus.MODE.sdc` | constraints of each mode (func, shift, capture, bist, tap) with propagated clocks | OpenROAD on the final database: the same clocks, path group slacks and total negative slacks as the mode's source constraints |
+| `stylus.bsd` | the BSDL of the boundary register | compared with `bsdl/stylus.bsd`, which the TAP test reads on the final netlist |
+| `test_pin_map.txt` | scan inputs and outputs and every chain's order | the scan shift simulation, against the final netlist |
 
 The timing models leave out the forwarded clock that `func.sdc` creates on
 `afe_ctl_clk`, so that port carries its delay from `core_clk`. The 1 ns input
