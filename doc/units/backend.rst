@@ -387,6 +387,35 @@ chip it read 180.5 ps on the one pin that the sign-off found at 180.55 ps, a
 register that the tree builder had hung on an upper net of the tree, 223 um
 from its buffer. One round with the buffer took it to 118.6 ps.
 
+Each functional-mode round then evens out the ``core_clk`` tree at the slow
+corner. The project holds each clock's registers to a skew of 10% of its
+period (0.75 ns for ``core_clk``, see the unit on own checks), and r09's
+registers spread from 2.176 to 3.117 ns (0.941 ns). The earliest hang
+straight on the register tree (the solver's multiplier and engine); the
+latest sit behind the bins' gated magnitude trees and on the SRAM wrappers'
+registers, at the far end of a tree that enters from the east pad. The far
+end cannot be made earlier on a routed chip, so the round gives the early end
+more delay: every register clock pin that arrives more than 0.70 ns before
+the latest gets an ``sg13g2_buf_4`` ahead of it, one for the early pins of
+each clock net, placed at their centre, and the pass repeats (three passes at
+most) while any pin stays early. The last 50 ps of the budget are left for
+the routing that follows. Before the change, on r09's final database, the
+805 registers that a 0.70 ns goal would move had at least 0.20 ns of setup
+slack from their outputs at the slow corner and at least 0.07 ns of hold
+slack at their inputs at the fast one. On r09's routing the first round
+placed 272 buffers in three passes, ahead of 963 pins and again ahead of
+46 and then 4 of them (the timer's estimate: 2.453 to 3.153 ns), and the own check then read 2.464 to 3.129 ns,
+a skew of 0.665 ns; setup after that round was -0.034 ns at the slow corner,
+on the path from the BIST's ``bist_active_reg`` (one of the moved registers)
+to bin 3's SRAM. The capture and tap rounds that followed mended it, and the
+last functional round found nothing to change: +0.13 ns of setup at the slow
+corner and +0.04 ns of hold at the fast one. On the database after the six
+rounds the own check read a skew of 0.664 ns at the slow corner (2.463 to
+3.128 ns) and 0.415 ns at the fast one, and the worst register clock pin was
+at 132.0 ps at the typical corner. These figures come from the ECO stage run
+alone on r09's routed database, before finishing, and not from a sign-off
+run.
+
 The ECO repairs with 0.05 ns of setup margin and 0.04 ns of hold margin,
 which only cover the nets that it changes and times on their global routes
 until they are routed again. Its corners' parasitics are those of the
