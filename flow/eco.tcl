@@ -81,10 +81,11 @@ global_route -start_incremental
 # The project holds each clock's registers to a skew of 10% of its period
 # (0.75 ns for core_clk; signoff/checks/clock_tree.tcl). r09's core_clk
 # registers arrived from 2.176 to 3.117 ns at the slow corner (0.941 ns): the
-# earliest hang straight on the register tree (the solver's multiplier and
-# engine), the latest behind the bins' gated magnitude trees and on the
-# SRAM wrappers' registers. The tree cannot be made earlier at its far end on
-# a routed chip, so in the functional mode each register that arrives more
+# very earliest behind clock gate copies two or three buffer levels short of
+# the rest, most of the early end straight on the register tree, and the
+# latest behind the bins' gated magnitude trees and on the SRAM wrappers'
+# registers. The tree cannot be made earlier at its far end on a routed
+# chip, so in the functional mode each register that arrives more
 # than 0.70 ns before the latest gets a clock buffer ahead of its pin, one for
 # the early pins of each clock net, and the pass repeats while any stay
 # early; the last 50 ps are left for the routing that follows. On r09's

@@ -390,10 +390,13 @@ from its buffer. One round with the buffer took it to 118.6 ps.
 Each functional-mode round then evens out the ``core_clk`` tree at the slow
 corner. The project holds each clock's registers to a skew of 10% of its
 period (0.75 ns for ``core_clk``, see the unit on own checks), and r09's
-registers spread from 2.176 to 3.117 ns (0.941 ns). The earliest hang
-straight on the register tree (the solver's multiplier and engine); the
-latest sit behind the bins' gated magnitude trees and on the SRAM wrappers'
-registers, at the far end of a tree that enters from the east pad. The far
+registers spread from 2.176 to 3.117 ns (0.941 ns). The very earliest sit
+behind copies of clock gates (the solver engine's ``u_gate_x``) at 13 buffer
+levels from the pad, where most registers have 15 or 16; of the 805
+registers more than 0.70 ns ahead of the latest, 28 are gated and the rest
+hang straight on the register tree (the solver's multiplier and engine among
+them). The latest sit behind the bins' gated magnitude trees and on the SRAM
+wrappers' registers, at the far end of a tree that enters from the east pad. The far
 end cannot be made earlier on a routed chip, so the round gives the early end
 more delay: every register clock pin that arrives more than 0.70 ns before
 the latest gets an ``sg13g2_buf_4`` ahead of it, one for the early pins of
