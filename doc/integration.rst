@@ -27,7 +27,7 @@ take no number. These are the pin numbers of the BSDL, whose pin map
 ``flow/bsdl_pin_map.py`` writes from the pad ring in the flow's settings. Its
 ``--check`` fails when the BSDL and the ring differ, and with ``--odb`` it
 compares the ring with the pads of a placed database. On the routed database
-of r07, and in the own checks of r09, it found every pad in this order.
+of r07, and in the own checks of r09 and r11, it found every pad in this order.
 
 .. csv-table::
    :header: pin, side, pad, cell, x, y
@@ -272,7 +272,7 @@ Power and IR drop
 The static IR-drop limit is 2% per rail at 1.25 times the heavier of the pen
 workload and BIST on all SRAMs, which is 1.6% at that workload itself. The pen
 workload is the heavier, so the sign-off runs its IR-drop check on it. All
-figures are from run r09, ``make signoff`` from a clean checkout on 451e6a5.
+figures are from run r11, ``make signoff`` from a clean checkout on 59fc485.
 
 .. list-table::
    :header-rows: 1
@@ -283,19 +283,19 @@ figures are from run r09, ``make signoff`` from a clean checkout on 451e6a5.
      - IR drop
    * - pen workload (bench run ``workload``)
      - the sign-off's power and IR-drop checks
-     - 94.9 mW
-     - 1.220% (14.6 mV)
+     - 96.1 mW
+     - 1.230% (14.8 mV)
    * - pen workload
      - our comparison of the two workloads (``tests/gate/power.sh``, typical
        corner)
-     - 99.2 mW
+     - 100.5 mW
      - not run
    * - BIST on all eight SRAMs
      - the same comparison
-     - 81.3 mW
+     - 82.5 mW
      - not run
 
-At 1.2 V the heavier figure is about 83 mA on VDD. No IR-drop run was made
+At 1.2 V the heavier figure is about 84 mA on VDD. No IR-drop run was made
 for BIST, and at 18% less power it is expected below the pen workload's. The
 power of the I/O supply into the board loads is not in these figures, and
 ``afe_ctl_clk`` alone takes about C V² f = 10 pF x (3.3 V)² x 16.67 MHz =
@@ -305,13 +305,11 @@ Open items
 ----------
 
 The chip is not signed off. The last ``make signoff`` from a clean checkout
-(r09) ended with SIGNOFF FAIL. Setup and hold passed in every mode and corner,
-and DRC and LVS came out clean. These items are open:
+(r11) ended with SIGNOFF OPEN: setup and hold passed in every mode and
+corner, the clock trees passed their slew and skew limits, DRC and LVS came
+out clean, and nothing failed that is not on the list of open items. These
+items are open:
 
-* One register clock pin (bin 3's ``u_sram/check_stage1_reg``) has a clock
-  slew of 180.55 ps at the typical corner against 150 ps, because the tree
-  builder hung it 223 um from its buffer. The flow's ECO now gives such a pin
-  a buffer of its own, which has not yet been through a full run.
 * Six pads see more than 10 pF: the four GPIO pads 10.29 pF and the
   tri-state ``spi_miso`` and ``tdo`` pads 10.25 pF. The pad's own pin
   capacitance comes on top of the specification's 10 pF board load, and the
@@ -321,8 +319,6 @@ and DRC and LVS came out clean. These items are open:
 * The sign-off's routing check counts the 34 signal ports, which are bond
   pads on TopMetal2, as wiring above Metal5. This is a fault of the check.
   The routed signal wire on TopMetal1 and TopMetal2 is 0 um, as required.
-* Our own clock check finds 0.941 ns of ``core_clk`` skew at the slow corner
-  against its budget of 0.75 ns. Timing closed in every mode with it.
 
 One item for the package and test programs is outside the sign-off. The
 IDCODE's manufacturer field is 0 until one is assigned.

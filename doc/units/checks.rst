@@ -206,7 +206,10 @@ therefore from development, and the sign-off run repeats them.
      - pen workload 91.8 mW, BIST 74.0 mW, so ``test=workload`` is right
      - 4.5 min
 
-The ``core_clk`` skew at the slow corner uses 98% of its budget. The power
+The ``core_clk`` skew at the slow corner uses 98% of its budget. In later
+runs it went over (r09: 0.941 ns) until the ECO gained its skew step (back
+end unit); r11, ``make signoff`` of 59fc485, passed every own check, with
+0.664 ns at the slow corner, and its figures are in its run record. The power
 figures split as follows.
 
 .. list-table::

@@ -13,53 +13,53 @@ report FIFO), scan, March BIST and an IEEE 1149.1 TAP, and `core_clk` runs at
 
 ![Routed chip](runs/routed.png)
 
-The picture is the routed chip of run r09: the pad ring, the L-shaped core
+The picture is the routed chip of run r11: the pad ring, the L-shaped core
 with the south-east notch kept free, the bin macros in two columns facing
 their logic strips, the baseline SRAM at the elbow and the report FIFO under
 the north pads. The placed chip of r02 is in `runs/placed.png`.
 
 **Status: not signed off. RTL freeze is declared.** The last `make signoff`
-from a clean checkout is r09, on 451e6a5: SIGNOFF FAIL with 26 checks
-passed. Setup and hold passed in every mode and corner, DRC and LVS came out
-clean, and no pin was over its slew limit. One register clock pin failed the
-clock slew limit (180.55 ps against 150 ps), and the ECO of the current
-commit gives such a pin a clock buffer of its own, which no `make signoff`
-has run yet. Open in `signoff/pending` are that pin, six pads whose 10 pF
-board load the kit's bidirectional and tri-state pads cannot take, and the
-`tool:` row below. Our own clock check also failed on the `core_clk` skew at
-the slow corner (0.941 ns against its 0.75 ns budget). The RTL is frozen as
-of 417a572, with the outline of the floorplan section of the specification,
-which gives 51.7% utilization at the floorplan. An RTL change now needs a
-reason from a report, a review or a failing test.
+from a clean checkout is r11, on 59fc485: SIGNOFF OPEN with 27 checks passed
+and nothing failed outside `signoff/pending`. Setup and hold passed in every
+mode and corner, clock slew and skew passed, DRC and LVS came out clean, no
+pin was over its slew limit, and all nine of our own checks passed. Open in
+`signoff/pending` are six pads whose 10 pF board load the kit's
+bidirectional and tri-state pads cannot take, and the `tool:` row below.
+SIGNOFF OPEN is not a sign-off. Release 1.0 has not been run. The RTL is
+frozen as of 417a572, with the outline of the floorplan section of the
+specification, which gives 51.7% utilization at the floorplan. An RTL change
+now needs a reason from a report, a review or a failing test.
 
 ## Targets and results
 
-All figures are from r09 (`runs/r09_make_signoff.rst`) unless a row says
-otherwise.
+All figures are from r11 (`runs/r11_make_signoff.rst`, commit 59fc485)
+unless a row says otherwise.
 
 | target | specification | measured |
 |---|---|---|
-| clock | 7.5 ns (133.33 MHz), every mode at both corners | setup +0.170 ns at the slow corner, +1.521 ns at the fast corner (func, capture, bist); shift +1.510 ns, tap +0.203 ns |
-| hold | every mode at both corners, shift included | +0.031 ns at the fast corner in every mode |
-| cells | about 32,000 (ceiling 64,000) | 58,872 synthesized with six bins (57,140 logic cells), 71,768 in the final netlist |
+| clock | 7.5 ns (133.33 MHz), every mode at both corners | setup +0.129 ns at the slow corner (func, capture, bist, tap), +1.525 ns at the fast corner; shift +1.512 ns |
+| hold | every mode at both corners, shift included | +0.039 ns at the fast corner (func, bist, tap), +0.040 shift, +0.042 capture |
+| cells | about 32,000 (ceiling 64,000) | 58,872 synthesized with six bins (57,140 logic cells), 72,088 in the final netlist |
 | bins | 6 to 10, planned 8 | 6 (r01, r02) |
-| utilization over the L-shaped core | 52% at RTL freeze | 51.7% at the floorplan (r05), 54.4% placed, 61.6% routed |
+| utilization over the L-shaped core | 52% at RTL freeze | 51.7% at the floorplan (r05), 61.7% routed |
 | throughput | one solution per window, at most 32,768 cycles | 32,767.7 cycles (bench `workload`) |
 | report latency | at most 2,048 cycles | 1,154 cycles (bench `workload`) |
-| IR drop | 1.6% at the heavier workload | 1.220% (14.6 mV) at 94.9 mW |
-| heavier workload | the pen workload or BIST | pen workload 99.2 mW against BIST 81.3 mW (own script, typical corner) |
+| IR drop | 1.6% at the heavier workload | 1.230% (14.8 mV) at 96.1 mW |
+| heavier workload | the pen workload or BIST | pen workload 100.5 mW against BIST 82.5 mW (own script, typical corner) |
 | bench | all runs pass | 7 of 7 on RTL, 56 of 56 at gate level (7 runs, 4 starts, both netlists) |
 | coverage | 90% lines and branches | 98.3% lines, 95.7% branches |
 | mutants | 85% of 30, 70% of 20 in control logic | 86.7% (26 of 30) and 90.0% (18 of 20) |
 | LVS, antennas, routing opens and shorts | clean | clean |
-| clock slew | 150 ps at the typical corner | 180.55 ps on one register clock pin |
-| clock skew (own check) | 10% of the period | `core_clk` 0.941 ns at the slow corner, 0.529 ns at the fast corner |
+| clock slew | 150 ps at the typical corner | 131.98 ps on the worst of 7,334 register clock pins |
+| port register skew | 0.5 ns (func) | `core_clk` 0.091 ns, `afe_clk` 0.340 ns at the slow corner |
+| clock skew (own check) | 10% of the period | `core_clk` 0.664 ns at the slow corner, 0.415 ns at the fast corner |
 | DRC | clean | 0 markers |
 | pad capacitance | 10 pF board load | 10.29 pF on the gpio pads and 10.25 pF on `spi_miso` and `tdo`, beyond the kit's pad tables |
 | scan | six chains within 2% | 6 chains of 1,197 or 1,198 flops, 6 lockup latches; shift simulation passed on the final netlist, with every flop's place and clock |
 
-Runs: r09 is `make signoff` in a fresh clone of 451e6a5 with an empty build
-folder. Earlier runs: r01 and r02 are placements of ca01235 (eight bins) and
+Runs: r11 is `make signoff` in a fresh clone of 59fc485 with an empty build
+folder; r10 (b571458) was stopped in its ECO for it. Earlier runs: r09 is the
+same on 451e6a5, before the ECO's clock slew and skew steps; r01 and r02 are placements of ca01235 (eight bins) and
 c6cb82b, r03 the first routed chip, r04 a fresh build through global routing,
 r05 the first `make signoff` from a clean checkout (ef4efab), r06 and r07 ECOs
 on r05's routing, r08 to r08c placements with fenced slice strips, which were
@@ -79,8 +79,9 @@ One item of the sign-off cannot serve this chip and stays open as a `tool:`
 row in `signoff/pending`. Its routing check counts the 34 signal ports as
 wiring above Metal5, because each port is its bond pad on TopMetal2, as on
 any chip with a pad ring. Two goals in `signoff/stylus.toml` stand in for it:
-the routed signal wire on TopMetal1 and TopMetal2 must be 0 um, which r09
-met.
+the routed signal wire on TopMetal1 and TopMetal2 must be 0 um, which r11
+met. The row was tried again with `signoff` 1.6d on r09's routed chip and
+still counts the bond pads.
 
 ## Building
 
