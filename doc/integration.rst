@@ -27,7 +27,7 @@ take no number. These are the pin numbers of the BSDL, whose pin map
 ``flow/bsdl_pin_map.py`` writes from the pad ring in the flow's settings. Its
 ``--check`` fails when the BSDL and the ring differ, and with ``--odb`` it
 compares the ring with the pads of a placed database. On the routed database
-of r07, and in the own checks of r09 and r11, it found every pad in this order.
+of r07, and in the own checks of r09, r11 and r12, it found every pad in this order.
 
 .. csv-table::
    :header: pin, side, pad, cell, x, y
@@ -272,7 +272,8 @@ Power and IR drop
 The static IR-drop limit is 2% per rail at 1.25 times the heavier of the pen
 workload and BIST on all SRAMs, which is 1.6% at that workload itself. The pen
 workload is the heavier, so the sign-off runs its IR-drop check on it. All
-figures are from run r11, ``make signoff`` from a clean checkout on 59fc485.
+figures are from run r12, the release run of release 1.0 (``make signoff``
+from a clean checkout on fe107ae), which gave the same figures as r11.
 
 .. list-table::
    :header-rows: 1
@@ -304,8 +305,8 @@ power of the I/O supply into the board loads is not in these figures, and
 Open items
 ----------
 
-The chip is not signed off. The last ``make signoff`` from a clean checkout
-(r11) ended with SIGNOFF OPEN: setup and hold passed in every mode and
+The chip is not signed off. The release run of release 1.0, r12, ``make
+signoff`` from a clean checkout on fe107ae, ended with SIGNOFF OPEN: setup and hold passed in every mode and
 corner, the clock trees passed their slew and skew limits, DRC and LVS came
 out clean, and nothing failed that is not on the list of open items. These
 items are open:

@@ -208,8 +208,9 @@ therefore from development, and the sign-off run repeats them.
 
 The ``core_clk`` skew at the slow corner uses 98% of its budget. In later
 runs it went over (r09: 0.941 ns) until the ECO gained its skew step (back
-end unit); r11, ``make signoff`` of 59fc485, passed every own check, with
-0.664 ns at the slow corner, and its figures are in its run record. The power
+end unit); r11, ``make signoff`` of 59fc485, and r12, the release run on
+fe107ae, passed every own check, both with 0.664 ns at the slow corner, and
+their figures are in their run records. The power
 figures split as follows.
 
 .. list-table::

@@ -13,27 +13,46 @@ report FIFO), scan, March BIST and an IEEE 1149.1 TAP, and `core_clk` runs at
 
 ![Routed chip](runs/routed.png)
 
-The picture is the routed chip of run r11: the pad ring, the L-shaped core
+The picture is the routed chip of run r12, the release run: the pad ring, the L-shaped core
 with the south-east notch kept free, the bin macros in two columns facing
 their logic strips, the baseline SRAM at the elbow and the report FIFO under
 the north pads. The placed chip of r02 is in `runs/placed.png`.
 
-**Status: not signed off. RTL freeze is declared.** The last `make signoff`
-from a clean checkout is r11, on 59fc485: SIGNOFF OPEN with 27 checks passed
-and nothing failed outside `signoff/pending`. Setup and hold passed in every
-mode and corner, clock slew and skew passed, DRC and LVS came out clean, no
-pin was over its slew limit, and all nine of our own checks passed. Open in
+**Status: release 1.0, not signed off. RTL freeze is declared.** Release 1.0
+is commit fe107ae. Its release run r12, `make signoff` from a clean
+checkout, gave SIGNOFF OPEN with 27 checks passed and nothing failed outside
+`signoff/pending`: the same result and figures as r11 before it. Setup and
+hold passed in every mode and corner, clock slew and skew passed, DRC and
+LVS came out clean, no pin was over its slew limit, every hand-off view was
+built and read back, and all nine of our own checks passed. Open in
 `signoff/pending` are six pads whose 10 pF board load the kit's
 bidirectional and tri-state pads cannot take, and the `tool:` row below.
-SIGNOFF OPEN is not a sign-off. Release 1.0 has not been run. The RTL is
-frozen as of 417a572, with the outline of the floorplan section of the
-specification, which gives 51.7% utilization at the floorplan. An RTL change
-now needs a reason from a report, a review or a failing test.
+SIGNOFF OPEN is not a sign-off. The RTL is frozen as of 417a572, with the
+outline of the floorplan section of the specification, which gives 51.7%
+utilization at the floorplan. An RTL change now needs a reason from a
+report, a review or a failing test.
+
+## Release 1.0
+
+| | |
+|---|---|
+| commit | fe107ae |
+| run | r12: `make signoff` in a fresh clone with an empty build folder, 181 minutes on 8 threads, exit 0 (`runs/r12_release.rst`) |
+| result | `SIGNOFF OPEN stylus (not signed off): 27 passed; open: routing, electrical; not applicable: lock, frozen, rebuilt, levels, record` |
+| signed off | no: SIGNOFF OPEN is not a sign-off, and two rows stay open |
+| closed | setup and hold in all five modes at both corners (setup +0.129 ns, hold +0.039 ns), clock slew and skew, DRC, LVS, antennas, IR drop, coverage, mutants, gate-level simulation, equivalence, crossings; all 17 hand-off views built and read back; scan shift simulation through all six chains and BIST, SAMPLE and EXTEST through the TAP pins on the final netlist |
+| open: `electrical:capacitance/*` | six pads over 10 pF: the four gpio pads at 10.29 pF, the tri-state `spi_miso` and `tdo` at 10.25 pF. The kit's bidirectional and tri-state pads have tables up to the specification's 10 pF board load, and the pad's own pin comes on top, so no pad of the kit passes. |
+| open: `routing:top_layer` (`tool:`) | the check counts the 34 signal ports as wiring above Metal5, but each is its bond pad on TopMetal2; routed signal wire on TopMetal1 and TopMetal2 is 0 um |
+| same as r11 | r11 (59fc485), the run before: every figure of the sign-off but the RTL simulation's wall time, `runs/signoff.csv` byte for byte, and the routed SPEF |
+
+The commit that records r12 changes only documents, `runs/` and the routed
+picture; the flow and the bench read none of them.
 
 ## Targets and results
 
-All figures are from r11 (`runs/r11_make_signoff.rst`, commit 59fc485)
-unless a row says otherwise.
+All figures are from r12, the release run (`runs/r12_release.rst`, commit
+fe107ae), which gave the same figures as r11 (`runs/r11_make_signoff.rst`,
+59fc485), unless a row says otherwise.
 
 | target | specification | measured |
 |---|---|---|
@@ -57,8 +76,8 @@ unless a row says otherwise.
 | pad capacitance | 10 pF board load | 10.29 pF on the gpio pads and 10.25 pF on `spi_miso` and `tdo`, beyond the kit's pad tables |
 | scan | six chains within 2% | 6 chains of 1,197 or 1,198 flops, 6 lockup latches; shift simulation passed on the final netlist, with every flop's place and clock |
 
-Runs: r11 is `make signoff` in a fresh clone of 59fc485 with an empty build
-folder; r10 (b571458) was stopped in its ECO for it. Earlier runs: r09 is the
+Runs: r12, the release run, is `make signoff` in a fresh clone of fe107ae
+with an empty build folder, and r11 the same on 59fc485; r10 (b571458) was stopped in its ECO for r11. Earlier runs: r09 is the
 same on 451e6a5, before the ECO's clock slew and skew steps; r01 and r02 are placements of ca01235 (eight bins) and
 c6cb82b, r03 the first routed chip, r04 a fresh build through global routing,
 r05 the first `make signoff` from a clean checkout (ef4efab), r06 and r07 ECOs
@@ -80,8 +99,8 @@ row in `signoff/pending`. Its routing check counts the 34 signal ports as
 wiring above Metal5, because each port is its bond pad on TopMetal2, as on
 any chip with a pad ring. Two goals in `signoff/stylus.toml` stand in for it:
 the routed signal wire on TopMetal1 and TopMetal2 must be 0 um, which r11
-met. The row was tried again with `signoff` 1.6d on r09's routed chip and
-still counts the bond pads.
+and r12 met. The row was tried again with `signoff` 1.6d on r09's routed
+chip, and on 2026-12-25 on r11's, and still counts the bond pads.
 
 ## Building
 
@@ -102,7 +121,7 @@ on the placed database. Other targets:
 | `make model`, `make check-model` | regenerate the test cases, or compare them with the committed ones |
 | `make bench` | the sign-off's bench check |
 | `make early` | `signoff run --early` on the placed database |
-| `make signoff` | every stage from a clean checkout to the GDS, the scan shift simulation, the whole sign-off (with `--record`) and our own checks, about two and a half hours on 8 threads (r05) |
+| `make signoff` | every stage from a clean checkout to the GDS, the scan shift simulation, the whole sign-off (with `--record`) and our own checks, about three hours on 8 threads (181 minutes in r12) |
 
 `build/` holds every result and is never committed.
 
