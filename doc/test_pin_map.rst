@@ -435,9 +435,9 @@ Every scan flop and lockup latch of the netlist gets a probe, so the bench is
 built from the netlist alone (about 3.5 minutes on 2 threads) and a second
 table on the same netlist runs in about 2 seconds.
 
-``tests/gate/run.sh`` (``make check-gate``) runs BIST, SAMPLE/PRELOAD and
-EXTEST through the TAP pins of the final netlist in Icarus, with the boundary
-register read from the BSDL.
+``tests/gate/run.sh`` (``make check-gate``) runs IDCODE, BYPASS, BIST,
+SAMPLE/PRELOAD and EXTEST through the TAP pins of the final netlist in
+Icarus, with the boundary register read from the BSDL.
 
 The runs below used the final netlist of r07 and the stitch reports of r05,
 whose chains r07 keeps.

@@ -31,7 +31,9 @@ failure too.
      - ``tests/gate/run.sh``
      - the IDCODE does not read the BSDL's value after ``trst_n`` or with the
        IDCODE instruction, a copy of the netlist with version bit 1 moved to
-       its other revision tie does not read exactly that bit inverted, BIST
+       its other revision tie does not read exactly that bit inverted, the
+       one-bit bypass register under any of the BSDL's eleven BYPASS codes
+       does not capture 0 and then give TDI back one TCK later, BIST
        through the TAP pins does not read done and all pass bits, or
        SAMPLE/PRELOAD or EXTEST disagrees with the BSDL
    * - ``check-utilization``
@@ -82,7 +84,7 @@ Test through the TAP pins
 boundary register (cell, port, function, control cell and its disable value),
 the opcodes, the capture value of the instruction register, the length of the
 BIST status register and the compliance pattern. A BSDL entry that it cannot
-read stops the check. The bench then runs three parts.
+read stops the check. After the IDCODE, the bench runs four parts.
 
 .. list-table::
    :header-rows: 1
@@ -90,6 +92,11 @@ read stops the check. The bench then runs three parts.
 
    * - part
      - what is checked
+   * - BYPASS
+     - Under each of the eleven codes that the BSDL lists for BYPASS, two
+       scans of 24 random bits, each ending on a 1, with TDI held at 1
+       outside Shift-DR. The first bit out must be 0, the value captured in
+       Capture-DR, and every later bit the TDI bit of one TCK before.
    * - BIST
      - The BIST instruction is loaded with ``core_clk`` at 7.5 ns, the TAP
        stays in Run-Test/Idle for 400 TCK cycles and the status is scanned
@@ -256,6 +263,10 @@ Each script was also seen to fail on a bad input.
    * - BSDL with cells 3 and 25 (``afe_ctl_strobe`` and ``host_irq``)
        swapped
      - TAP pins FAIL, 12 mismatches
+   * - r13's final netlist with the bypass register's D taken straight
+       from ``tdi``, so that it loads TDI in Capture-DR
+     - TAP pins FAIL, 22 BYPASS mismatches (the first bit out is 1 under
+       every code)
    * - netlist of eight bins against the BSDL of six
      - TAP pins FAIL, the status register is not 9 bits long
    * - database with one register moved into the notch

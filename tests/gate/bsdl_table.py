@@ -73,13 +73,23 @@ def main(bsdl_path, table_path):
     boundary_length = number(text, "BOUNDARY_LENGTH")
 
     # Opcodes: the first code listed for each instruction
+    # and every code listed for BYPASS, as a mask with bit k for code k
     opcodes = {}
+    bypass_mask = 0
+    if ir_length > 5:
+        fail(f"an instruction register of {ir_length} bits: the BYPASS mask holds 32 codes")
     for entry in re.split(r"\)\s*,", attribute(text, "INSTRUCTION_OPCODE")):
-        found = re.fullmatch(r"\s*(\w+)\s*\(\s*([01]+)[^)]*\)?\s*", entry)
-        if not found or len(found[2]) != ir_length:
+        found = re.fullmatch(r"\s*(\w+)\s*\(\s*([01,\s]+)\)?\s*", entry)
+        if not found:
             fail(f"cannot read the opcode entry '{entry}'")
-        opcodes[found[1].upper()] = int(found[2], 2)
-    for name in ("EXTEST", "SAMPLE", "IDCODE", "BIST"):
+        codes = [code.strip() for code in found[2].split(",")]
+        if any(not re.fullmatch(r"[01]+", code) or len(code) != ir_length for code in codes):
+            fail(f"cannot read the opcode entry '{entry}'")
+        opcodes[found[1].upper()] = int(codes[0], 2)
+        if found[1].upper() == "BYPASS":
+            for code in codes:
+                bypass_mask |= 1 << int(code, 2)
+    for name in ("EXTEST", "SAMPLE", "IDCODE", "BIST", "BYPASS"):
         if name not in opcodes:
             fail(f"no opcode for {name}")
 
@@ -161,6 +171,7 @@ def main(bsdl_path, table_path):
         "sample": opcodes["SAMPLE"],
         "idcode": opcodes["IDCODE"],
         "bist": opcodes["BIST"],
+        "bypass_mask": bypass_mask,
         "idcode_register": f"{int(idcode, 2):08x}",
         "bist_length": bist_length,
         "boundary_length": boundary_length,

@@ -1,4 +1,4 @@
-// IDCODE, BIST, SAMPLE/PRELOAD and EXTEST through the TAP pins of a netlist
+// IDCODE, BYPASS, BIST, SAMPLE/PRELOAD and EXTEST through the TAP pins of a netlist
 `timescale 1ns / 1ps
 
 module gate_tb;
@@ -129,6 +129,7 @@ module gate_tb;
   int code_extest;
   int code_sample;
   int code_idcode;
+  int bypass_mask;
   int code_bist;
   logic [31:0] idcode_register;
   logic [31:0] idcode_expected;
@@ -187,22 +188,25 @@ module gate_tb;
 
   // From Run-Test/Idle through one scan and back. Bit 0 goes first, and the
   // update stage or the instruction loads on the falling edge in Update.
+  // TDI outside Shift is tdi_idle, which the BYPASS run sets to 1.
+  logic tdi_idle = 1'b0;
+
   task automatic tap_scan(input bit instruction, input int length, input logic [CELLS_MAX-1:0] data_in,
                           output logic [CELLS_MAX-1:0] data_out);
     logic bit_out;
 
-    tap_cycle(1'b1, 1'b0, bit_out);
+    tap_cycle(1'b1, tdi_idle, bit_out);
     if (instruction)
-      tap_cycle(1'b1, 1'b0, bit_out);
-    tap_cycle(1'b0, 1'b0, bit_out);
-    tap_cycle(1'b0, 1'b0, bit_out);
+      tap_cycle(1'b1, tdi_idle, bit_out);
+    tap_cycle(1'b0, tdi_idle, bit_out);
+    tap_cycle(1'b0, tdi_idle, bit_out);
     data_out = '0;
     for (int i = 0; i < length; i++) begin
       tap_cycle(i == length - 1, data_in[i], bit_out);
       data_out[i] = bit_out;
     end
-    tap_cycle(1'b1, 1'b0, bit_out);
-    tap_cycle(1'b0, 1'b0, bit_out);
+    tap_cycle(1'b1, tdi_idle, bit_out);
+    tap_cycle(1'b0, tdi_idle, bit_out);
   endtask
 
   task automatic load_instruction(input int code);
@@ -242,6 +246,42 @@ module gate_tb;
                version_flip);
     check_idcode("after trst_n", after_reset);
     check_idcode("with the IDCODE instruction", loaded);
+    tap_reset();
+  endtask
+
+  // BYPASS under every code that the BSDL lists for it: a one-bit register
+  // that captures 0 in Capture-DR, so that the first bit out is 0, and then
+  // gives each TDI bit back one TCK later. Each scan ends on a 1, and TDI is
+  // 1 in Capture-DR too, so a register that missed its capture, or took TDI
+  // there, would hand out a 1 first.
+  localparam int BYPASS_SCAN = 24;
+
+  task automatic run_bypass();
+    logic [CELLS_MAX-1:0] data_in;
+    logic [CELLS_MAX-1:0] data_out;
+    logic [CELLS_MAX-1:0] expected;
+    int codes = 0;
+
+    for (int code = 0; code < (1 << ir_length); code++) begin
+      if (!bypass_mask[code])
+        continue;
+      load_instruction(code);
+      tdi_idle = 1'b1;
+      for (int scan = 0; scan < 2; scan++) begin
+        data_in = CELLS_MAX'({$urandom, $urandom});
+        data_in[BYPASS_SCAN-1] = 1'b1;
+        tap_scan(1'b0, BYPASS_SCAN, data_in, data_out);
+        expected = {data_in[CELLS_MAX-2:0], 1'b0};
+        if (data_out[BYPASS_SCAN-1:0] !== expected[BYPASS_SCAN-1:0])
+          error($sformatf("BYPASS under code %b gave %h for %h, expected %h", code[3:0],
+                          data_out[BYPASS_SCAN-1:0], data_in[BYPASS_SCAN-1:0], expected[BYPASS_SCAN-1:0]));
+      end
+      tdi_idle = 1'b0;
+      codes++;
+    end
+    if (codes == 0)
+      error("the BSDL lists no code for BYPASS");
+    $display("GATE BYPASS %0d codes, %0d bits through each twice", codes, BYPASS_SCAN);
     tap_reset();
   endtask
 
@@ -420,7 +460,8 @@ module gate_tb;
         || !$value$plusargs("sample=%d", code_sample) || !$value$plusargs("bist=%d", code_bist)
         || !$value$plusargs("idcode=%d", code_idcode) || !$value$plusargs("idcode_register=%h", idcode_register)
         || !$value$plusargs("bist_length=%d", bist_length) || !$value$plusargs("boundary_length=%d", cells)
-        || !$value$plusargs("held_mask=%d", held_mask) || !$value$plusargs("held_value=%d", held_value)) begin
+        || !$value$plusargs("held_mask=%d", held_mask) || !$value$plusargs("held_value=%d", held_value)
+        || !$value$plusargs("bypass_mask=%d", bypass_mask)) begin
       $display("GATE FAIL: the BSDL's figures are missing from the command line");
       $finish;
     end
@@ -477,6 +518,7 @@ module gate_tb;
       $finish;
     end
 
+    run_bypass();
     run_bist();
     repeat (100) @(posedge core_clk_run);
     run_sample(4'b0101, 4'b0011, 1'b1);
@@ -484,7 +526,7 @@ module gate_tb;
     run_extest();
 
     if (errors == 0)
-      $display("GATE PASS: IDCODE, BIST, SAMPLE and EXTEST");
+      $display("GATE PASS: IDCODE, BYPASS, BIST, SAMPLE and EXTEST");
     else
       $display("GATE FAIL: %0d errors", errors);
     $finish;

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# IDCODE, BIST, SAMPLE/PRELOAD and EXTEST through the TAP pins of a netlist, in Icarus
+# IDCODE, BYPASS, BIST, SAMPLE/PRELOAD and EXTEST through the TAP pins of a netlist, in Icarus
 set -euo pipefail
 cd "$(dirname "$0")/../.."
 
