@@ -3,7 +3,7 @@
 FINAL_NETLIST ?= $(B)/final.v
 FINAL_DB ?= $(B)/final.odb
 FINAL_GDS ?= $(B)/final.gds
-CHECKS_BUILD := build/scripts
+CHECKS_BUILD ?= build/scripts
 CHECK_LOGS := $(CHECKS_BUILD)/logs
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 CHECK_TIMEOUT := timeout 1500
@@ -25,12 +25,13 @@ check-fourstate-rtl:
 
 check-fourstate: $(FINAL_NETLIST)
 	@mkdir -p $(CHECK_LOGS)
-	tests/fourstate/run.sh $(FINAL_NETLIST) 2>&1 | tee $(CHECK_LOGS)/fourstate_netlist.log
+	FOURSTATE_WORK=$(CHECKS_BUILD)/fourstate tests/fourstate/run.sh $(FINAL_NETLIST) 2>&1 \
+	  | tee $(CHECK_LOGS)/fourstate_netlist.log
 
-# BIST, SAMPLE/PRELOAD and EXTEST through the TAP pins
+# IDCODE, BYPASS, BIST, SAMPLE/PRELOAD and EXTEST through the TAP pins
 check-gate: $(FINAL_NETLIST)
 	@mkdir -p $(CHECK_LOGS)
-	tests/gate/run.sh $(FINAL_NETLIST) bsdl/stylus.bsd 2>&1 | tee $(CHECK_LOGS)/gate.log
+	GATE_WORK=$(CHECKS_BUILD)/gate tests/gate/run.sh $(FINAL_NETLIST) bsdl/stylus.bsd 2>&1 | tee $(CHECK_LOGS)/gate.log
 
 # Layout measurements
 check-utilization: $(FINAL_DB)
@@ -52,7 +53,8 @@ check-topmetal2: $(FINAL_GDS)
 # Pen workload against BIST on all macros
 check-power: $(FINAL_NETLIST) $(FINAL_DB)
 	@mkdir -p $(CHECK_LOGS)
-	tests/gate/power.sh $(FINAL_NETLIST) $(FINAL_DB) $(SIGNOFF_CONFIG) 2>&1 | tee $(CHECK_LOGS)/power.log
+	POWER_WORK=$(CHECKS_BUILD)/power tests/gate/power.sh $(FINAL_NETLIST) $(FINAL_DB) $(SIGNOFF_CONFIG) 2>&1 \
+	  | tee $(CHECK_LOGS)/power.log
 
 # BSDL pin map against the pad cells of the final layout
 check-bsdl-layout: $(FINAL_DB)

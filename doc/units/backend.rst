@@ -579,3 +579,13 @@ counts every net whose wires the database writes back differently. The
 clock nets, whose rule flags change on some segments without a wire moving,
 are among them, so ``nets_rerouted`` read 261 on r12's trial, where four
 nets were routed again.
+
+``make metal-eco-checks`` runs our own checks on the ECO's folder: the
+four-state and TAP pins simulations of its netlist, the utilization, clock
+tree and pin map measurements of its database, the TopMetal2 spacing of its
+GDS and the power workload check, with their work in ``ECO_OUT/checks`` and
+a summary in ``ECO_OUT/metal_eco_checks_summary.txt``. ``ECO_FLIPS`` lists
+the version bits that the edits moved, and the TAP pins test then expects
+the BSDL's IDCODE with exactly those bits inverted. The copy in which the
+test moves bit 1 once more must read bit 1 flipped back. The hand-off views and
+the scan shift simulation are not run on an ECO's folder yet.

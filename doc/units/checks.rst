@@ -267,6 +267,10 @@ Each script was also seen to fail on a bad input.
        from ``tdi``, so that it loads TDI in Capture-DR
      - TAP pins FAIL, 22 BYPASS mismatches (the first bit out is 1 under
        every code)
+   * - r13's final netlist with version bit 1 moved to its tie-high cell,
+       run without ``GATE_NETLIST_FLIPS``
+     - TAP pins FAIL, IDCODE reads 35354001 where 15354001 is expected,
+       twice; with ``GATE_NETLIST_FLIPS=1`` the same netlist passes
    * - netlist of eight bins against the BSDL of six
      - TAP pins FAIL, the status register is not 9 bits long
    * - database with one register moved into the notch

@@ -133,7 +133,7 @@ module gate_tb;
   int code_bist;
   logic [31:0] idcode_register;
   logic [31:0] idcode_expected;
-  int version_flip;
+  int version_flips;
   int bist_length;
   int cells;
   int bist_idle;
@@ -237,13 +237,13 @@ module gate_tb;
     load_instruction(code_idcode);
     tap_scan(1'b0, IDCODE_LENGTH + 8, CELLS_MAX'(MARKER), loaded);
 
-    if (version_flip < 0)
+    if (version_flips == 0)
       $display("GATE IDCODE %h after trst_n, %h with the IDCODE instruction, BSDL %h",
                after_reset[IDCODE_LENGTH-1:0], loaded[IDCODE_LENGTH-1:0], idcode_register);
     else
-      $display("GATE IDCODE %h after trst_n, %h with the IDCODE instruction, expected %h (BSDL %h, version bit %0d moved)",
+      $display("GATE IDCODE %h after trst_n, %h with the IDCODE instruction, expected %h (BSDL %h, version bits %b moved)",
                after_reset[IDCODE_LENGTH-1:0], loaded[IDCODE_LENGTH-1:0], idcode_expected, idcode_register,
-               version_flip);
+               version_flips[3:0]);
     check_idcode("after trst_n", after_reset);
     check_idcode("with the IDCODE instruction", loaded);
     tap_reset();
@@ -471,17 +471,16 @@ module gate_tb;
       seed = 1;
     idcode_only = $test$plusargs("idcode_only");
 
-    // A netlist with one revision bit moved to its other tie cell must read
-    // exactly that version bit inverted
-    idcode_expected = idcode_register;
-    version_flip = -1;
-    if ($value$plusargs("version_flip=%d", version_flip)) begin
-      if (version_flip < 0 || version_flip > IDCODE_LENGTH - 1 - VERSION_LSB) begin
-        $display("GATE FAIL: no version bit %0d", version_flip);
-        $finish;
-      end
-      idcode_expected[VERSION_LSB + version_flip] = ~idcode_register[VERSION_LSB + version_flip];
+    // A netlist with revision bits moved to their other tie cells must read
+    // exactly those version bits inverted (bit k of version_flips for
+    // version bit k)
+    version_flips = 0;
+    if ($value$plusargs("version_flips=%d", version_flips)
+        && (version_flips < 0 || version_flips >= (1 << (IDCODE_LENGTH - VERSION_LSB)))) begin
+      $display("GATE FAIL: version bits %0d do not fit the field", version_flips);
+      $finish;
     end
+    idcode_expected = idcode_register ^ (32'(version_flips) << VERSION_LSB);
     void'($urandom(seed));
     if (cells < 1 || cells > CELLS_MAX) begin
       $display("GATE FAIL: a boundary register of %0d cells", cells);

@@ -53,14 +53,24 @@ simulate() {
   fi
 }
 
-simulate netlist "$netlist"
+# A netlist from a metal-only ECO may have version bits moved already:
+# GATE_NETLIST_FLIPS lists them (for example "1" or "0 2"), and the netlist
+# must read the BSDL's IDCODE with those bits inverted.
+netlist_flips=0
+for bit in ${GATE_NETLIST_FLIPS:-}; do
+  [[ $bit =~ ^[0-3]$ ]] || fail "GATE_NETLIST_FLIPS names no version bit: $bit"
+  netlist_flips=$((netlist_flips | (1 << bit)))
+done
+
+simulate netlist "$netlist" +version_flips="$netlist_flips"
 
 # Metal revision
 # A copy of the netlist has one version bit moved to its other tie cell and
 # must read the IDCODE with exactly that bit inverted. This shows that the
 # version comes from the ties and not from a constant in the logic.
 version_bit=${GATE_VERSION_BIT:-1}
+[[ $version_bit =~ ^[0-3]$ ]] || fail "GATE_VERSION_BIT names no version bit: $version_bit"
 python3 tests/gate/move_revision_tie.py "$netlist" "$version_bit" "$work/revised.v" > "$work/move.log" 2>&1 \
   || fail "no metal revision of $netlist: $(cat "$work/move.log")"
 cat "$work/move.log"
-simulate revised "$work/revised.v" +idcode_only +version_flip="$version_bit"
+simulate revised "$work/revised.v" +idcode_only +version_flips=$((netlist_flips ^ (1 << version_bit)))

@@ -165,6 +165,7 @@ the ECO stage applies to the finished chip:
 
     make metal-eco ECO_EDITS=eco/NAME.txt            # into build/flow/metal_eco/
     make metal-eco-signoff ECO_EDITS=eco/NAME.txt    # then its sign-off, with the [frozen] check
+    make metal-eco-checks ECO_EDITS=eco/NAME.txt ECO_FLIPS="1"   # our own checks; ECO_FLIPS: version bits moved
 
 The stage refuses any edit that would add, move or resize a cell, routes
 only the touched nets again, fills the metal layers again and keeps the
