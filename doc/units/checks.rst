@@ -47,8 +47,9 @@ failure too.
      - two TopMetal2 shapes break the kit's TM2.bR
    * - ``check-power``
      - ``tests/gate/power.sh``
-     - the sign-off's ``[power]`` workload is not the heavier of the pen
-       workload and BIST on all macros
+     - the sign-off's ``[power]`` workload, from the configuration or the
+       file that it includes, is not the heavier of the pen workload and
+       BIST on all macros
 
 The constraints set no ``set_max_transition -clock_path``, so there is no
 script for the slew on the clock trees, and the sign-off's electrical check
@@ -281,6 +282,10 @@ Each script was also seen to fail on a bad input.
      - TopMetal2 FAIL, one place 3 um apart over 1,088 um
    * - configuration with ``[power]`` workload ``test=bist``
      - power FAIL, the pen workload is the heavier
+   * - configuration with no ``[power]`` table that includes a file that is
+       not there, and one that includes nothing
+     - power FAIL, the included file cannot be read, and no ``[power]``
+       workload
    * - database without routed wires, netlist cut short, BSDL that is not
        one, no ``iverilog`` on the path
      - FAIL with the cause

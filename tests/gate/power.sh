@@ -31,9 +31,10 @@ for file in "$netlist" "$database" "$config" "$stream" bsdl/stylus.bsd "${models
 done
 mkdir -p "$work"
 
-# The run that the sign-off's power check simulates
-configured=$(python3 -c 'import sys, tomllib; print(tomllib.load(open(sys.argv[1], "rb"))["power"]["workload"])' \
-  "$config" 2>&1) || fail "$config gives no [power] workload"
+# The run that the sign-off's power check simulates: [power] of the
+# configuration, or of the files that it includes (paths from the project's
+# root), the configuration's own table first
+configured=$(python3 tests/gate/power_workload.py "$config" 2>&1) || fail "$configured"
 case $configured in
   *workload*) heavier=workload ;;
   *bist*) heavier=bist ;;
