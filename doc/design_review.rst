@@ -223,7 +223,12 @@ hand to check figures.
        logic's own branch) and that the clock and hold checks must pass on
        the longer wire. Spare flops stay off the tree, as they must not be
        clock sinks while unused.
-     - not yet covered: the trial ECO uses no spare flop
+     - partly: the flop trial on release 1.1's chip
+       (``runs/r15_metal_eco_trial.rst``) put ``spare_19_flop`` on a
+       free-running ``core_clk`` leaf 23 um away and on its neighbours'
+       reset branch, and the sign-off's timing and clock checks and our
+       clock tree check passed on it. Not covered: a gated leaf, and a
+       leaf beyond the reach
    * - 24
      - One RTL constant set both the IDCODE register's reset value and the
        tie choice, so a revision's obvious RTL patch would change reset
@@ -241,7 +246,8 @@ hand to check figures.
      - minor
      - The ECO splices a used spare flop into the nearest chain and writes
        the scan order and the test pin map again.
-     - not yet covered: the trial ECO uses no spare flop
+     - not yet covered: the flop trial leaves the scan pins on the tie,
+       and the stage does not yet write a new scan order or test pin map
    * - 26
      - Release 1.0 has no spare cells and no revision ties, and ``make
        metal-eco`` starts from whatever ``build/flow`` holds, so a revision
@@ -254,7 +260,9 @@ hand to check figures.
        checksums of its ``final.odb`` and ``final.gds``. The trial was run
        again on r13, the development run of 1.1, with a revision bit and two
        spare inverters.
-     - the trial on r13 (``runs/r13_metal_eco_trial.rst``)
+     - the trial on r13 (``runs/r13_metal_eco_trial.rst``); the trials on
+       release 1.1's own chip, whose checksums ``runs/r15_release.rst``
+       gives (``runs/r15_metal_eco_trial.rst``)
    * - 27
      - A revision that flips a version bit changes the function, so the
        ECO's sign-off needs the patched RTL, bench and BSDL and their
@@ -265,7 +273,12 @@ hand to check figures.
        BSDL, and the ECO's sign-off takes the patched design through
        ``[vars]``. The make targets that apply the patch come with the first
        revision.
-     - not yet covered: the first metal revision
+     - partly: on the trial of r15's chip the sign-off's equivalence
+       failed against 1.1's synthesized netlist on
+       ``u_tap.idcode_reg_reg[29]`` alone, and passed against a synthesis
+       of the RTL with ``REVISION`` set to 3 in a scratch copy, whose
+       netlist differs from 1.1's in the one tie of bit 1. The ``eco/``
+       folders and their make targets are not written.
    * - 28
      - The ECO's sign-off had its own name, so the chip's open rows did not
        apply and the routing check failed on the ``tool:`` row.
@@ -278,9 +291,12 @@ hand to check figures.
        never handed off or checked by them.
      - serious
      - The checks take ``FINAL_NETLIST``, ``FINAL_DB`` and ``FINAL_GDS`` from
-       the command line. Targets that run them and the views on an ECO's
-       folder come with the first revision.
-     - not yet covered: the first metal revision
+       the command line, and ``make metal-eco-checks`` runs them on an
+       ECO's folder, with the version bits that it moved. The views and
+       the scan shift simulation on an ECO's folder come with the first
+       revision.
+     - partly: ``make metal-eco-checks`` on both trials of r15's chip, 8 of
+       8 each; views and scan shift not covered
    * - 30
      - The GDS step rebuilds the stream from the installed kit and copies the
        start's Activ and GatPoly fill, and nothing compares the base layers
@@ -299,3 +315,15 @@ hand to check figures.
      - The route step lists every untouched net whose wires moved. An
        antenna miss means a closer spare or a jumper in the edit list.
      - the r12 trial's report (four nets moved, all touched); the r13 trial
+   * - 32
+     - Since the sign-off configuration was split into
+       ``stylus.common.toml`` and the files that include it, the power
+       check read ``[power]`` from ``stylus.toml`` alone, found none and
+       failed. No run of our own checks came between the split and the
+       first run of them on an ECO's folder, which showed it.
+     - serious
+     - The check reads the workload through the configuration's include
+       (``tests/gate/power_workload.py``).
+     - ``make checks`` on r13's chip (9 of 9, pen workload 98.785 mW
+       against BIST's 81.091 mW); r15, the release run of 1.1 (9 of 9);
+       ``make metal-eco-checks`` on both trials of r15's chip

@@ -129,7 +129,8 @@ The worst setup path at the slow corner is now bin 4's ``first_add_reg`` to
 its ``sum_i_reg[24]`` (+0.116 ns): the register drives 240 fF at fanout 2 and
 takes 1.33 ns, and the buffer behind it 1.17 ns into 177 fF. The launch
 clock arrives 0.248 ns after the capture clock on that path. The excerpt of
-every mode's worst paths is ``runs/r13_paths.txt``.
+every mode's worst paths is ``runs/r15_paths.txt``, from the release run
+r15, whose excerpt is byte for byte the one that r13 wrote.
 
 Views and own checks
 --------------------

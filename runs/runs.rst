@@ -4,7 +4,7 @@ Runs
 Each row is one run of the flow on the full chip. Stage is the last stage
 reached. Slack is setup at the slow corner with the func constraints: before
 any clock tree (ideal clocks) for r01 and r02, and from the sign-off's
-extracted timing for r03, r05, r09, r11, r12 and r13, where hold is the worst over every mode
+extracted timing for r03, r05, r09, r11, r12, r13 and r15, where hold is the worst over every mode
 and corner.
 Area is standard-cell area without the macros.
 
@@ -171,9 +171,35 @@ Area is standard-cell area without the macros.
      - 72,442 final
      - 1,165,175
      - 61.8%
+   * - r14
+     - 4f74e40, make signoff from a clean checkout; stopped in routing for
+       the power check's fix
+     - routing
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+   * - r15
+     - d7bbf8a (release 1.1), make signoff from a clean checkout beside
+       the lock; the same chip as r13
+     - GDS, whole sign-off
+     - +0.116
+     - 0
+     - +0.041
+     - 0
+     - 0
+     - 72,442 final
+     - 1,165,175
+     - 61.8%
 
 Records: ``r01_eight_bins.rst``, ``r02_six_bins.rst``,
 ``r03_first_routed.rst``, ``r04_folded_booth.rst``, ``r05_make_signoff.rst``, ``r06_eco_margins.rst``
 (r06 and r07), ``r08_corners_and_fences.rst`` (r08 to r08c), ``r09_make_signoff.rst``,
 ``r11_make_signoff.rst`` (r10 and r11), ``r12_release.rst``, ``r13_spares.rst``,
-and the metal-only ECO trial on r13's chip, ``r13_metal_eco_trial.rst``.
+the metal-only ECO trial on r13's chip, ``r13_metal_eco_trial.rst``,
+``r15_release.rst`` (r14 and r15), and the metal-only ECO trials on r15's
+chip, ``r15_metal_eco_trial.rst``.

@@ -13,39 +13,64 @@ report FIFO), scan, March BIST and an IEEE 1149.1 TAP, and `core_clk` runs at
 
 ![Routed chip](runs/routed.png)
 
-The picture is the routed chip of run r12, the release run: the pad ring, the L-shaped core
-with the south-east notch kept free, the bin macros in two columns facing
-their logic strips, the baseline SRAM at the elbow and the report FIFO under
-the north pads. The placed chip of r13, the development run of release 1.1,
-is below: cell density in grey, the macros dark, the spare clusters in red
-and the revision ties in blue.
+The picture is the routed chip of run r15, the release run of 1.1: the pad
+ring, the L-shaped core with the south-east notch kept free, the bin macros
+in two columns facing their logic strips, the baseline SRAM at the elbow and
+the report FIFO under the north pads. The placed chip of r15 is below: cell
+density in grey, the macros dark, the spare clusters in red and the revision
+ties in blue.
 
-![Placed chip of r13](runs/placed.png)
+![Placed chip of r15](runs/placed.png)
 
-**Status: release 1.0, not signed off. RTL freeze is declared.** Release 1.0
-is commit fe107ae. Its release run r12, `make signoff` from a clean
-checkout, gave SIGNOFF OPEN with 27 checks passed and nothing failed outside
-`signoff/pending`: the same result and figures as r11 before it. Setup and
-hold passed in every mode and corner, clock slew and skew passed, DRC and
-LVS came out clean, no pin was over its slew limit, every hand-off view was
-built and read back, and all nine of our own checks passed. Open in
-`signoff/pending` are six pads whose 10 pF board load the kit's
+**Status: release 1.1, not signed off. RTL freeze is declared.** Release 1.1
+is commit d7bbf8a. Its release run r15, `make signoff` from a clean
+checkout with the lock beside it, gave SIGNOFF OPEN with 28 checks passed,
+the lock check among them, and nothing failed outside `signoff/pending`.
+Setup and hold passed in every mode and corner, clock slew and skew passed,
+DRC and LVS came out clean, every hand-off view was built and read back, and
+all nine of our own checks passed. Open in `signoff/pending` are the same
+two rows as in release 1.0: six pads whose 10 pF board load the kit's
 bidirectional and tri-state pads cannot take, and the `tool:` row below.
 SIGNOFF OPEN is not a sign-off.
 
-Release 1.1 adds spare cell clusters, a metal-programmable IDCODE version
-and a metal-only ECO stage (see below). Its development run r13 gave the
-same result as r12, SIGNOFF OPEN with 27 checks passed and the same two rows
-open, with setup +0.116 ns and hold +0.041 ns, all 17 views read back and
-every own check passing (`runs/r13_spares.rst`). A trial of the ECO stage on
-r13's chip passed the sign-off's frozen check, and failed it with one cell
-moved (`runs/r13_metal_eco_trial.rst`). The release run of 1.1, `make
-signoff` from a clean checkout beside the lock, has not been run yet, so 1.1
-is not released. The RTL is frozen as of 417a572, with the
-outline of the floorplan section of the specification, which gives 51.7%
-utilization at the floorplan. An RTL change now needs a reason from a
-report, a review or a failing test; the one since, the metal revision field
-of `tap`, keeps the design's function.
+Release 1.1 adds spare cell clusters, an IDCODE version that metal alone
+can change, and a metal-only ECO stage (see below). Trials of the stage on a
+copy of r15's chip passed the sign-off's frozen check, and failed it with
+one cell moved (`runs/r15_metal_eco_trial.rst`). The RTL is frozen as of
+417a572, with the outline of the floorplan section of the specification,
+which gives 51.7% utilization at the floorplan before the spare cells and
+52.2% with them. An RTL change now needs a reason from a report, a review or
+a failing test; the one since, the metal revision field of `tap`, keeps the
+design's function. Release 1.0 stays buildable from its commit, fe107ae.
+
+## Release 1.1
+
+| | |
+|---|---|
+| commit | d7bbf8a |
+| run | r15: `make signoff` in a fresh clone with an empty build folder and the lock beside it, 196 minutes on 8 threads, exit 0 (`runs/r15_release.rst`) |
+| result | `SIGNOFF OPEN stylus (not signed off): 28 passed; open: routing, electrical; not applicable: frozen, rebuilt, levels, record` |
+| signed off | no: SIGNOFF OPEN is not a sign-off, and two rows stay open |
+| what changed | 70 spare clusters of 14 cells (980 cells, 1.36% of the standard-cell area), the IDCODE version from four tie-high/tie-low pairs (version 1, as in 1.0), the metal-only ECO stage with its sign-off configuration and own checks, the ECO's skew step by branches, the worst-path excerpt of every sign-off run, the TAP pins test reading IDCODE and BYPASS, and the power check reading the configuration's include |
+| closed | the lock check; everything that 1.0 closed, with the figures below |
+| open: `electrical:capacitance/*` | six pads over 10 pF, as in 1.0 (gpio 10.29 pF, `spi_miso` and `tdo` 10.25 pF) |
+| open: `routing:top_layer` (`tool:`) | tried again in r15 with `signoff` 1.6d: it still counts the 34 bond pads; routed signal wire on TopMetal1 and TopMetal2 is 0 um |
+
+| figure | r12 (1.0) | r15 (1.1) |
+|---|---|---|
+| setup, slow / fast corner | +0.129 / +1.525 ns | +0.116 / +1.543 ns |
+| hold, fast / slow corner | +0.039 / +0.078 ns | +0.041 / +0.079 ns |
+| cells, final | 72,088 | 72,442 |
+| cell area | 1,162,985 um2 | 1,165,175 um2 |
+| utilization over the L, routed | 61.7% | 61.8% |
+| power, workload | 96.14 mW | 94.44 mW |
+| IR drop | 1.230% | 1.109% |
+| `core_clk` skew, own check, slow | 0.664 ns | 0.642 ns |
+| wire length | 3.617 m | 3.606 m |
+
+r15 built the chip of r13, the development run of 1.1, byte for byte in its
+database, netlist and DEF. The commits after d7bbf8a change only documents,
+`runs/` and the routed picture.
 
 ## Release 1.0
 
@@ -65,34 +90,36 @@ picture; the flow and the bench read none of them.
 
 ## Targets and results
 
-All figures are from r12, the release run (`runs/r12_release.rst`, commit
-fe107ae), which gave the same figures as r11 (`runs/r11_make_signoff.rst`,
-59fc485), unless a row says otherwise.
+All figures are from r15, the release run of 1.1 (`runs/r15_release.rst`,
+commit d7bbf8a), which gave the same figures as r13 (`runs/r13_spares.rst`),
+unless a row says otherwise. Release 1.0's figures are in `runs/r12_release.rst`.
 
 | target | specification | measured |
 |---|---|---|
-| clock | 7.5 ns (133.33 MHz), every mode at both corners | setup +0.129 ns at the slow corner (func, capture, bist, tap), +1.525 ns at the fast corner; shift +1.512 ns |
-| hold | every mode at both corners, shift included | +0.039 ns at the fast corner (func, bist, tap), +0.040 shift, +0.042 capture |
-| cells | about 32,000 (ceiling 64,000) | 58,872 synthesized with six bins (57,140 logic cells), 72,088 in the final netlist |
+| clock | 7.5 ns (133.33 MHz), every mode at both corners | setup +0.116 ns at the slow corner (func, capture, bist, tap), +1.543 ns at the fast corner; shift +1.599 ns |
+| hold | every mode at both corners, shift included | +0.041 ns at the fast corner (func, bist, tap), +0.042 shift and capture |
+| cells | about 32,000 (ceiling 64,000) | 58,877 synthesized with six bins, 72,442 in the final netlist with 980 spare cells |
 | bins | 6 to 10, planned 8 | 6 (r01, r02) |
-| utilization over the L-shaped core | 52% at RTL freeze | 51.7% at the floorplan (r05), 61.7% routed |
+| utilization over the L-shaped core | 52% at RTL freeze | 51.7% at the floorplan (r05), 52.2% with the spare cells, 61.8% routed |
 | throughput | one solution per window, at most 32,768 cycles | 32,767.7 cycles (bench `workload`) |
 | report latency | at most 2,048 cycles | 1,154 cycles (bench `workload`) |
-| IR drop | 1.6% at the heavier workload | 1.230% (14.8 mV) at 96.1 mW |
-| heavier workload | the pen workload or BIST | pen workload 100.5 mW against BIST 82.5 mW (own script, typical corner) |
-| bench | all runs pass | 7 of 7 on RTL, 56 of 56 at gate level (7 runs, 4 starts, both netlists) |
+| IR drop | 1.6% at the heavier workload | 1.109% (13.3 mV) at 94.4 mW |
+| heavier workload | the pen workload or BIST | pen workload 98.785 mW against BIST 81.091 mW (own check, typical corner) |
+| bench | all runs pass | 7 of 7 on RTL; the sign-off's gate-level check 14 of 14; 56 of 56 at gate level in the verification unit's own runs (7 runs, 4 starts, both netlists, before r15) |
 | coverage | 90% lines and branches | 98.3% lines, 95.7% branches |
 | mutants | 85% of 30, 70% of 20 in control logic | 86.7% (26 of 30) and 90.0% (18 of 20) |
 | LVS, antennas, routing opens and shorts | clean | clean |
-| clock slew | 150 ps at the typical corner | 131.98 ps on the worst of 7,334 register clock pins |
-| port register skew | 0.5 ns (func) | `core_clk` 0.091 ns, `afe_clk` 0.340 ns at the slow corner |
-| clock skew (own check) | 10% of the period | `core_clk` 0.664 ns at the slow corner, 0.415 ns at the fast corner |
+| clock slew | 150 ps at the typical corner | 130.71 ps on the worst of 7,335 register clock pins |
+| port register skew | 0.5 ns (func) | `core_clk` 0.186 ns, `afe_clk` 0.264 ns at the slow corner |
+| clock skew (own check) | 10% of the period | `core_clk` 0.642 ns at the slow corner, 0.454 ns at the fast corner |
 | DRC | clean | 0 markers |
 | pad capacitance | 10 pF board load | 10.29 pF on the gpio pads and 10.25 pF on `spi_miso` and `tdo`, beyond the kit's pad tables |
 | scan | six chains within 2% | 6 chains of 1,197 or 1,198 flops, 6 lockup latches; shift simulation passed on the final netlist, with every flop's place and clock |
 
-Runs: r12, the release run, is `make signoff` in a fresh clone of fe107ae
-with an empty build folder, and r11 the same on 59fc485; r10 (b571458) was stopped in its ECO for r11. Earlier runs: r09 is the
+Runs: r15, the release run of 1.1, is `make signoff` in a fresh clone of
+d7bbf8a with an empty build folder and the lock beside it; r14 was its first
+start on 4f74e40, stopped in routing; r13 was 1.1's development run. r12,
+the release run of 1.0, is the same on fe107ae, and r11 the same on 59fc485; r10 (b571458) was stopped in its ECO for r11. Earlier runs: r09 is the
 same on 451e6a5, before the ECO's clock slew and skew steps; r01 and r02 are placements of ca01235 (eight bins) and
 c6cb82b, r03 the first routed chip, r04 a fresh build through global routing,
 r05 the first `make signoff` from a clean checkout (ef4efab), r06 and r07 ECOs
@@ -112,10 +139,11 @@ command; only its SIGNOFF PASS signs the design off.
 One item of the sign-off cannot serve this chip and stays open as a `tool:`
 row in `signoff/pending`. Its routing check counts the 34 signal ports as
 wiring above Metal5, because each port is its bond pad on TopMetal2, as on
-any chip with a pad ring. Two goals in `signoff/stylus.toml` stand in for it:
-the routed signal wire on TopMetal1 and TopMetal2 must be 0 um, which r11
-and r12 met. The row was tried again with `signoff` 1.6d on r09's routed
-chip, and on 2026-12-25 on r11's, and still counts the bond pads.
+any chip with a pad ring. Two goals in `signoff/stylus.common.toml` stand in
+for it: the routed signal wire on TopMetal1 and TopMetal2 must be 0 um,
+which r11, r12 and r15 met. The row was tried again with `signoff` 1.6d on
+r09's routed chip, on 2026-12-25 on r11's, and on 2026-12-26 in r15, and
+still counts the bond pads.
 
 ## Building
 
@@ -132,7 +160,7 @@ on the placed database. Other targets:
 | `make synth`, `floorplan`, `place` | the flow up to that stage, into `build/flow/` |
 | `make cts`, `groute`, `route` | clock trees and routing, each with a timing repair in every mode |
 | `make eco`, `finish` | the scripted timing ECO on the routed database in every mode, then the GDS with seal ring and fill |
-| `make metal-eco`, `metal-eco-signoff` | a metal-only change from an edit list (`ECO_EDITS`) on the finished chip, then its sign-off |
+| `make metal-eco`, `metal-eco-signoff`, `metal-eco-checks` | a metal-only change from an edit list (`ECO_EDITS`) on the finished chip, then its sign-off, or our own checks on its result |
 | `make scan-sim`, `make checks` | the scan shift simulation and our own checks on the final netlist and layout |
 | `make model`, `make check-model` | regenerate the test cases, or compare them with the committed ones |
 | `make bench` | the sign-off's bench check |
@@ -145,7 +173,7 @@ on the placed database. Other targets:
 
 Seventy clusters of spare cells are spread over the L-shaped core: 65 on a
 200 um grid and five more where the macros pushed a grid point's cluster
-aside. Every register is within 200 um of one (199 um at placement in r13),
+aside. Every register is within 200 um of one (199 um at placement in r15),
 the bin strips, the solver and the TAP included, and `runs/placed.png` shows
 them in red. Each cluster holds an `sg13g2_sdfrbpq_1` scan flop with its
 reset, a `mux2`, a `buf_4`, an `and2`, an `or2`, two each of `nand2`, `nor2`
@@ -172,7 +200,21 @@ only the touched nets again, fills the metal layers again and keeps the
 Activ and GatPoly fill of the start. Its sign-off
 (`signoff/stylus_metal_eco.toml`) holds the base layers, the pins and the
 outline to the start's. The back-end unit of the specification describes
-the stage.
+the stage. A metal-only revision starts from release 1.1 or later, rebuilt
+in a checkout of its release commit; `runs/r15_release.rst` gives the
+checksums of 1.1's `final.odb` and `final.gds` to compare before starting.
+
+Three trials ran on a copy of r15's chip (`runs/r15_metal_eco_trial.rst`):
+revision bit 1 flipped with two spare inverters in the TAP's bypass path; the
+same with one spare cell moved 1.92 um; and a spare flop put on a `core_clk`
+leaf, a reset branch and a register's output. The frozen check passed on the
+first and third and failed on the second, as it must. On the first and
+third, our own checks passed 8 of 8 (the TAP pins test reads version 3 and
+runs BYPASS through the spare inverters), and the sign-off's timing, clock,
+LVS, antenna and DRC checks passed, with the routing and electrical checks
+open only on the chip's two pending rows. The sign-off's equivalence failed
+on the revision bit against 1.1's RTL, as it must, and passed against the
+RTL with `REVISION` set to 3.
 
 ## Hand-off views
 
@@ -197,7 +239,9 @@ took 30 s on r09's.
 | `stylus.bsd` | the BSDL of the boundary register | compared with `bsdl/stylus.bsd`, which the TAP test reads on the final netlist |
 | `test_pin_map.txt` | scan inputs and outputs and every chain's order | the scan shift simulation, against the final netlist |
 
-The timing models leave out the forwarded clock that `func.sdc` creates on
+Each timing model is written in an OpenROAD session of its own, with only
+its corner's Liberty and SPEF loaded, so that the fast model cannot take the
+slow corner's delays. The timing models leave out the forwarded clock that `func.sdc` creates on
 `afe_ctl_clk`, so that port carries its delay from `core_clk`. The 1 ns input
 edge of the mode stays in every arc from an input.
 
