@@ -3,7 +3,7 @@
 # save_image needs a display
 export QT_QPA_PLATFORM := offscreen
 
-.PHONY: scan cts groute route eco finish scan-sim
+.PHONY: scan cts groute route eco finish scan-sim clock-report
 
 # Every stage before the ECO repairs in the functional mode, and the test
 # modes follow with a repair each
@@ -73,3 +73,13 @@ $(B)/final.gds: $(B)/eco.odb $(B)/finish.inputs
 scan-sim: $(B)/final.gds $(B)/views/test_pin_map.txt
 	tests/scan/run.sh $(B)/final.v $(B)/reports/scan_chains.txt $(B)/views/test_pin_map.txt 2>&1 \
 	  | tee $(B)/logs/scan_sim.log
+
+# Clock trees and power of the final chip under the pen workload, with the
+# activity that check-power leaves
+CLOCK_REPORT_ACTIVITY = $(CHECKS_BUILD)/power/workload.activity
+
+clock-report: $(B)/final.odb
+	@test -f $(CLOCK_REPORT_ACTIVITY) || { echo "clock-report: no $(CLOCK_REPORT_ACTIVITY), run make check-power first"; exit 1; }
+	@mkdir -p $(B)/logs $(B)/reports
+	REPORT_DB=$(B)/final.odb REPORT_ACTIVITY=$(CLOCK_REPORT_ACTIVITY) REPORT_WORK=$(B)/clock_report \
+	  REPORT_OUT=$(B)/reports/clock_report.txt $(OPENROAD) flow/clock_report.tcl 2>&1 | tee $(B)/logs/clock_report.log
