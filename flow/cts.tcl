@@ -19,34 +19,126 @@ set_kit_rc
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use_cells
 
-# Clock gate clones
-# The tree builder hangs every clock gate at the same depth and builds the
-# tree below each gate on its own, so a gate whose registers spread over the
-# die clocks them up to 1.5 ns later than its neighbours. For a gate of a few
-# registers it builds one small H-tree without sink clusters, and in r05 one
-# leaf of it drove four registers 520 um apart at 243 ps of slew. A gate whose
-# registers span more than 200 um (half perimeter) is therefore split by
-# halving its registers along the longer side, and each part gets its own
-# copy of the gate at its centre.
-set span_limit [expr {round(200.0 * $dbu)}]
+# Leaf drivers
+# Every register of core_clk and afe_clk gets its clock from a leaf driver a
+# few microns away: a copy of its clock gate, or a plain buffer where it has
+# none. The tree builder then balances one tree down to the leaf drivers,
+# with no subtree behind a gate. In r15 it built an H-tree of buf_16 below
+# each of 523 gate copies and hung the copies on a tree of their own, so a
+# gated register sat 16 cells from the pad before the ECO, and 2,852 buf_16
+# clocked core_clk's 7,042 register pins.
+# A gate copy takes at most four registers within 70 um (half perimeter),
+# since sg13g2_slgcp_1 reaches the 150 ps slew limit near 35 fF at the
+# typical corner, and a leaf buffer (sg13g2_buf_2, about the gate's delay)
+# takes at most eight.
+set gate_group_size 4
+set buffer_group_size 8
+set leaf_span [expr {round(70.0 * $dbu)}]
+set leaf_buffer sg13g2_buf_2
+set leaf_clocks {core_clk afe_clk}
 
-proc split_by_span {sinks} {
-  global span_limit
+# Groups by halving along the longer side, each first half a whole number
+# of groups
+proc leaf_groups {sinks size} {
+  global leaf_span
+  set count [llength $sinks]
   set xs [lmap iterm $sinks {lindex [[$iterm getInst] getLocation] 0}]
   set ys [lmap iterm $sinks {lindex [[$iterm getInst] getLocation] 1}]
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {$width + $height <= $span_limit || [llength $sinks] < 2} {
+  if {$count == 1 || ($count <= $size && $width + $height <= $leaf_span)} {
     return [list $sinks]
   }
   set axis [expr {$width >= $height ? 0 : 1}]
   set keyed [lmap iterm $sinks {list [lindex [[$iterm getInst] getLocation] $axis] $iterm}]
   set sorted [lmap entry [lsort -integer -index 0 $keyed] {lindex $entry 1}]
-  set half [expr {[llength $sorted] / 2}]
-  return [concat [split_by_span [lrange $sorted 0 [expr {$half - 1}]]] [split_by_span [lrange $sorted $half end]]]
+  set groups [expr {max(2, ($count + $size - 1) / $size)}]
+  set first [expr {$count <= $size ? $count / 2 : $size * ($groups / 2)}]
+  return [concat [leaf_groups [lrange $sorted 0 [expr {$first - 1}]] $size] \
+    [leaf_groups [lrange $sorted $first end] $size]]
 }
 
-set clones 0
+proc place_at_centre {inst iterms} {
+  set x 0
+  set y 0
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] sink_x sink_y
+    incr x $sink_x
+    incr y $sink_y
+  }
+  $inst setLocation [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]
+  $inst setPlacementStatus PLACED
+}
+
+proc register_clock_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$iterm isInputSignal] && [$master isSequential] && ![$master isBlock]
+        && ![string match sg13g2_slgcp_* [$master getName]]} {
+      lappend pins $iterm
+    }
+  }
+  return $pins
+}
+
+# Root net of each clock: the output of the input pad that its port feeds
+set root_nets {}
+foreach clock [all_clocks] {
+  set source [get_full_name [get_property $clock sources]]
+  set port [$block findBTerm $source]
+  if {$port eq "NULL" || [$port getIoType] ne "INPUT"} {
+    continue
+  }
+  foreach iterm [[$port getNet] getITerms] {
+    set pad [$iterm getInst]
+    if {![string match sg13g2_IOPadIn [[$pad getMaster] getName]]} {
+      continue
+    }
+    dict set root_nets [get_name $clock] [[$pad findITerm p2c] getNet]
+  }
+}
+foreach clock $leaf_clocks {
+  if {![dict exists $root_nets $clock]} {
+    error "cts: no pad net found for $clock"
+  }
+}
+
+# Trunk drivers
+# A pad's core-side output is weak: in the first try of this tree it drove
+# the 1.1 mm from the core_clk pad to the tree's root at 0.61 ns of slew,
+# and the root buffer took 0.52 ns. A buf_16 at the core's edge in front of
+# each clock pad now drives that wire.
+set core_box [$block getCoreArea]
+set trunk_master [[ord::get_db] findMaster sg13g2_buf_16]
+dict for {clock net} $root_nets {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set pad_box [[$iterm getInst] getBBox]
+    }
+  }
+  set pad_x [expr {([$pad_box xMin] + [$pad_box xMax]) / 2}]
+  set pad_y [expr {([$pad_box yMin] + [$pad_box yMax]) / 2}]
+  set x [expr {min(max($pad_x, [$core_box xMin]), [$core_box xMax] - round(10 * $dbu))}]
+  set y [expr {min(max($pad_y, [$core_box yMin]), [$core_box yMax] - round(10 * $dbu))}]
+  set driver [odb::dbInst_create $block $trunk_master clktrunk_$clock]
+  set trunk [odb::dbNet_create $block clktrunk_$clock]
+  $trunk setSigType CLOCK
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $trunk
+    }
+  }
+  [$driver findITerm A] connect $net
+  [$driver findITerm X] connect $trunk
+  $driver setLocation $x $y
+  $driver setPlacementStatus PLACED
+  dict set root_nets $clock $trunk
+}
+
+# Gate copies
+set gate_copies 0
 foreach gate [$block getInsts] {
   set master [$gate getMaster]
   if {![string match sg13g2_slgcp_* [$master getName]]} {
@@ -54,53 +146,76 @@ foreach gate [$block getInsts] {
   }
   set gated_net [[$gate findITerm GCLK] getNet]
   set sinks [lsearch -all -inline -not [$gated_net getITerms] [$gate findITerm GCLK]]
-  set parts [split_by_span $sinks]
-  if {[llength $parts] == 1} {
-    continue
-  }
   set index 0
-  foreach part $parts {
+  foreach group [leaf_groups $sinks $gate_group_size] {
     if {$index == 0} {
       set copy $gate
     } else {
-      set copy [odb::dbInst_create $block $master [$gate getName]_part$index]
+      set copy [odb::dbInst_create $block $master [$gate getName]_leaf$index]
       foreach pin {CLK GATE SCE} {
         [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
       }
-      set copy_net [odb::dbNet_create $block [$gated_net getName]_part$index]
+      set copy_net [odb::dbNet_create $block [$gated_net getName]_leaf$index]
+      $copy_net setSigType CLOCK
       [$copy findITerm GCLK] connect $copy_net
-      foreach iterm $part {
+      foreach iterm $group {
         $iterm disconnect
         $iterm connect $copy_net
       }
-      incr clones
+      incr gate_copies
     }
-    set x 0
-    set y 0
-    foreach iterm $part {
-      lassign [[$iterm getInst] getLocation] sink_x sink_y
-      incr x $sink_x
-      incr y $sink_y
-    }
-    $copy setLocation [expr {$x / [llength $part]}] [expr {$y / [llength $part]}]
-    $copy setPlacementStatus PLACED
+    place_at_centre $copy $group
     incr index
   }
 }
-puts "cts: $clones clock gate clones"
+
+# Leaf buffers
+set buffer_master [[ord::get_db] findMaster $leaf_buffer]
+set leaf_buffers 0
+foreach clock $leaf_clocks {
+  set root [dict get $root_nets $clock]
+  foreach group [leaf_groups [register_clock_pins $root] $buffer_group_size] {
+    set name clkleaf_${clock}_[incr leaf_buffers]
+    set buffer [odb::dbInst_create $block $buffer_master $name]
+    set leaf_net [odb::dbNet_create $block $name]
+    $leaf_net setSigType CLOCK
+    [$buffer findITerm A] connect $root
+    [$buffer findITerm X] connect $leaf_net
+    foreach iterm $group {
+      $iterm disconnect
+      $iterm connect $leaf_net
+    }
+    place_at_centre $buffer $group
+  }
+}
+puts "cts: $gate_copies clock gate copies, $leaf_buffers leaf buffers"
 detailed_placement
 
+# The tree builder moves a root's driver to the middle of its sinks, so the
+# trunk drivers are fixed once legal.
+dict for {clock net} $root_nets {
+  [$block findInst clktrunk_$clock] setPlacementStatus FIRM
+}
+
 # Clock trees
-# Every buffer of the kit has a fanout limit of 8, the tree's own included,
-# so a leaf cluster holds 8 sinks at most.
+# One tree for each clock, from its trunk driver down to the leaf drivers
+# alone, so that nothing is built behind a gate. Every buffer of the kit has
+# a fanout limit of 8, the tree's own included, so a cluster holds 8 sinks at
+# most. The leaf drivers stand about 40 um apart, and eight of them fit
+# within 150 um. On the clock layers' 0.66 ohm/um a buf_16 can drive well
+# over 400 um of branch, so a branch is buffered every 400 um (r15 had one
+# every 130 to 190 um at 100).
 repair_clock_inverters
 clock_tree_synthesis \
-  -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+  -clk_nets [lmap net [dict values $root_nets] {$net getName}] \
+  -buf_list {sg13g2_buf_8 sg13g2_buf_16} \
   -root_buf sg13g2_buf_16 \
+  -tree_buf sg13g2_buf_16 \
   -sink_clustering_enable \
+  -sink_clustering_buffer sg13g2_buf_8 \
   -sink_clustering_size 8 \
-  -sink_clustering_max_diameter 60 \
-  -distance_between_buffers 100 \
+  -sink_clustering_max_diameter 150 \
+  -distance_between_buffers 400 \
   -repair_clock_nets
 set_propagated_clock [all_clocks]
 
@@ -160,6 +275,7 @@ set ::clock_tree_built 1
 foreach sdc $sdc_files {
   read_sdc $sdc
 }
+source flow/sram_hold.tcl
 
 # Electrical repair
 # The mode's case analysis leaves the scan enable, the scan-mode net and the
@@ -174,6 +290,7 @@ foreach constant $constants {
   regexp {^set_case_analysis \S+ (.*)$} $constant -> objects
   eval unset_case_analysis $objects
 }
+source flow/data_slew.tcl
 repair_design
 foreach constant $constants {
   eval $constant
@@ -181,8 +298,10 @@ foreach constant $constants {
 
 # Timing repair. The functional mode also checks every SCD pin, since the
 # kit's scan flops time it whatever SCE holds, so the shift paths get their
-# hold repair here too.
-set setup_margin 0.1
+# hold repair here too. The setup margin keeps repair going past the 0.30 ns
+# that the release asks for at the sign-off's slow corner. At 0.1 ns in r15
+# it stopped with drive-1 cells on 240 fF in the worst path.
+set setup_margin 0.35
 set hold_margin 0.05
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
@@ -224,9 +343,8 @@ if {[llength $crowded] > 0} {
 
 # Leaf spread
 # A leaf net is a clock net whose loads are all register or latch clock pins,
-# clock gates aside.
-# Its loads' half perimeter is listed when it exceeds twice the cluster
-# diameter.
+# clock gates aside. Its loads' half perimeter is listed when it exceeds
+# 120 um.
 set spread_limit 120.0
 set wide_leaves {}
 foreach net [$block getNets] {

@@ -10,6 +10,7 @@ set block [ord::get_db_block]
 
 set ::clock_tree_built 1
 read_sdc constraints/$mode.sdc
+source flow/sram_hold.tcl
 
 set_kit_rc
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -65,9 +66,10 @@ if {[info exists ::env(ECO_CLOCK_SLEW)] && $::env(ECO_CLOCK_SLEW) ne ""} {
 # The corners' SPEFs are extracted as the sign-off extracts them, and on r07's
 # chip the timer here read the sign-off's slack to the picosecond at the slow
 # corner (setup +0.050 ns) and 2 ps above it at the fast one (hold +0.060
-# against +0.058 ns). The margins are left for the nets that the repair
-# changes, which it times on their global routes until they are routed again.
-set setup_margin 0.05
+# against +0.058 ns). The setup margin is the release's 0.30 ns and 20 ps
+# for the nets that the repair changes, which it times on their global routes
+# until they are routed again; the hold margin is all for those nets.
+set setup_margin 0.32
 set hold_margin 0.04
 
 # The resizer times the nets that it leaves alone on the SPEF and the nets
@@ -146,13 +148,17 @@ proc clock_parents {pins} {
   return $parent
 }
 
-set skew_goal 0.70
+# Since the tree drives every register from a leaf driver beside it, the
+# step only trims: it aims at 0.30 ns and adds 20 buffers at most, the
+# earliest branches first.
+set skew_goal 0.30
 set skew_step 0.20
+set skew_budget 20
 set skew_buffers 0
 set branch_buffers 0
 if {$mode eq "func"} {
   set dbu [$block getDbUnitsPerMicron]
-  for {set pass 1} {$pass <= 8} {incr pass} {
+  for {set pass 1} {$pass <= 8 && $branch_buffers + $skew_buffers < $skew_budget} {incr pass} {
     set latencies [core_clk_latencies]
     set values [dict values $latencies]
     set latest [tcl::mathfunc::max {*}$values]
@@ -207,7 +213,12 @@ if {$mode eq "func"} {
       }
     }
     set delayed {}
+    set keyed [lmap net $branches {list [dict get $low $net] $net}]
+    set branches [lmap entry [lsort -real -index 0 $keyed] {lindex $entry 1}]
     foreach db_net $branches {
+      if {$branch_buffers + $skew_buffers >= $skew_budget} {
+        break
+      }
       set loads {}
       set driver NULL
       foreach iterm [$db_net getITerms] {
@@ -249,6 +260,9 @@ if {$mode eq "func"} {
       }
     }
     dict for {net names} $groups {
+      if {$branch_buffers + $skew_buffers >= $skew_budget} {
+        break
+      }
       set x 0.0
       set y 0.0
       foreach name $names {

@@ -9,6 +9,7 @@ read_db $database
 
 set ::clock_tree_built 1
 read_sdc constraints/$mode.sdc
+source flow/sram_hold.tcl
 set_kit_rc
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use_cells
@@ -36,7 +37,7 @@ slack_by_corner "before repair"
 if {$routed} {
   global_route -start_incremental
 }
-repair_timing -setup -setup_margin 0.05 -repair_tns 100
+repair_timing -setup -setup_margin 0.35 -repair_tns 100
 repair_timing -hold -hold_margin 0.05
 detailed_placement
 if {$routed} {

@@ -14,6 +14,7 @@ set ::clock_tree_built 1
 foreach sdc $sdc_files {
   read_sdc $sdc
 }
+source flow/sram_hold.tcl
 
 set_kit_rc
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -68,13 +69,14 @@ if {$step eq "global"} {
   }
 
   # Repair with the global routes' parasitics
+  source flow/data_slew.tcl
   repair_design
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -congestion_report_file $report_dir/groute_congestion.rpt
 
   estimate_parasitics -global_routing
-  repair_timing -setup -setup_margin 0.05 -repair_tns 100
+  repair_timing -setup -setup_margin 0.35 -repair_tns 100
   repair_timing -hold -hold_margin 0.05
   global_route -start_incremental
   detailed_placement

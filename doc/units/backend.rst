@@ -169,46 +169,83 @@ Clock trees
      - 143 flops
      - TAP and boundary register, around three sides of the ring
 
-Every buffer of the kit has a fanout limit of 8, the tree's own included, so
-the leaf clusters hold 8 sinks at most (60 um across), and the trunks get a
-buffer every 100 um. The tree uses ``sg13g2_buf_4``, ``_8`` and ``_16``, with
-``sg13g2_buf_16`` at the root.
+Every register of ``core_clk`` and ``afe_clk`` gets its clock from a leaf
+driver a few microns away, and the tree builder balances one tree per clock
+down to the leaf drivers alone. The script ``flow/cts.tcl`` makes the leaf
+drivers before the tree:
 
-The tree builder hangs every clock gate at the same depth of the tree and then
-builds the tree below each gate on its own. A gate whose registers spread over
-the die therefore clocks them late: the magnitude-bus gate in ``stylus_core``
-reaches 150 registers over 1.7 x 1.1 mm, and its registers came 1.0 ns after
-the ungated ones. Before the tree is built we split every gate whose registers
-span more than 200 um (half perimeter) by halving its registers along the
-longer side until each part fits, and give each part its own copy of the gate
-at the part's centre. The limit was 500 um for gates of 16 registers or more
-until r05, where a copy of 8 registers in bin 3's magnitude stage was left
-whole and the tree builder gave it a small H-tree without sink clusters. One
-leaf of it drove four registers 520 um apart, with 243 ps of clock slew at the
-typical corner against the sign-off's 150 ps. With the 200 um limit, the
-clock-tree stage of the fenced trial r08b made 473 copies, and no leaf net's
-registers spanned more than 270 um (``cts_leaves.txt``, against 795 um on
-r07's chip). On one placement the registers of ``core_clk`` arrived
-between 2.47 and 3.71 ns at the slow corner without the copies and between
-2.51 and 2.96 ns with them, and hold repair needed 437 buffers instead of
-1,261. With six bins the script made 78 copies, and the registers arrive
-between 2.49 and 3.08 ns.
+.. list-table::
+   :header-rows: 1
 
-The tree builder also leaves out the buffers of short H-tree branches, so the
-root of a compact gated tree can drive 16 buffers. The script splits such
-loads into groups of 8 behind copies of the driving buffer, and it stops if
-any signal or clock net still has more than 8 loads after repair.
+   * - level
+     - cell
+     - what it drives
+   * - trunk driver
+     - ``sg13g2_buf_16`` at the core's edge in front of the clock pad
+     - the wire to the tree's root, about 1.1 mm for ``core_clk``
+   * - root and branches
+     - ``sg13g2_buf_16``, one every 400 um of H-tree wire
+     - the next branch level
+   * - clusters
+     - ``sg13g2_buf_8``
+     - up to 8 leaf drivers or SRAM clock pins within 150 um
+   * - leaf driver, gated
+     - a copy of the register's ``sg13g2_slgcp_1``
+     - up to 4 registers within 70 um (half perimeter)
+   * - leaf driver, free
+     - ``sg13g2_buf_2``
+     - up to 8 registers within 70 um
 
-The SRAM clock pins hang at the clock gates' depth and arrive about 0.55 ns
-before the mean of the registers (2.07 to 2.26 ns against 2.72 ns). We leave that offset, because it goes to the
-read path, the tightest one at the macros: 7.5 ns less 0.225 ns of
+Each gate's registers, and each clock's free registers, are split into groups
+by halving along the longer side, the first half always a whole number of
+groups, until a group fits its count and its span. The first group keeps the
+gate and every other group gets a copy at its centre, so a gate of 18
+registers becomes groups of 4, 4, 4, 4 and 2. ``sg13g2_slgcp_1`` reaches the
+150 ps slew limit near 35 fF at the typical corner, which four flops (2.9 fF
+each) and 70 um of leaf wire stay under. ``sg13g2_buf_2`` has about the
+gate's delay at those loads (0.18 against 0.26 ns at the slow corner for
+25 fF), so a gated and a free register sit at the same depth. The tree is
+then built with ``-clk_nets`` on the trunk drivers' nets, so nothing is built
+behind a gate, and the tree builder fixes no trunk driver, since it moves a
+root's driver to the middle of its sinks.
+
+Clock nets route on Metal4 and Metal5, whose resistance (0.63 and 0.68
+ohm/um) is a quarter of Metal2's. The estimates before routing take the same
+layers. A ``buf_16`` branch buffer then drives 400 um with about 0.08 ns of
+slew at the slow corner.
+
+The tree of release 1.1 was the tree builder's own: the gates were put on a
+tree of their own in clusters of four up to 1.6 mm across, with an H-tree of
+``buf_16`` below each of 523 gate copies, and a buffer every 130 to 190 um of
+branch. A register sat 16 cells from the pad (up to 23 after the ECO), the
+insertion delay was 2.85 to 3.49 ns at the slow corner, and 2,852 ``buf_16``
+took 19.2 mW of trunk and 12.8 mW of leaf power under the workload. The runs
+that led from it to the tree above are in ``runs/r16_clock_tree.rst``.
+
+The tree builder also leaves out the buffers of short H-tree branches, so a
+compact branch's root can drive 16 buffers. The script splits such loads into
+groups of 8 behind copies of the driving buffer, and it stops if any signal
+or clock net still has more than 8 loads after repair.
+
+The SRAM clock pins hang on cluster buffers, at the leaf drivers' level, and
+arrive one leaf driver (about 0.2 ns) before the registers. That offset goes
+to the read path, the tightest one at the macros: 7.5 ns less 0.225 ns of
 uncertainty leaves 7.28 ns, of which ``A_DOUT`` takes 5.47 ns at the slow
 corner, the scan-mode mux in the wrapper 0.6 ns and the read register's setup
 0.88 ns, so a balanced clock would leave 0.3 ns.
 
 After the tree the constraints are read again with ``clock_tree_built`` set.
-Timing is repaired at the slow and the fast corner together, with 0.1 ns of
-setup margin and 0.05 ns of hold margin. The functional mode checks every
+Timing is repaired at the slow and the fast corner together, with 0.35 ns of
+setup margin and 0.05 ns of hold margin. The setup margin keeps repair going
+past the 0.30 ns that release 1.2 asks for at the sign-off's slow corner; at
+0.1 ns in r15 it stopped with drive-1 cells on 180 to 240 fF in the worst
+path. The SRAM clock pins get a hold uncertainty of 0.12 ns in every repair
+session (``flow/sram_hold.tcl``), so that the macros' inputs keep 0.10 ns of
+hold at the fast corner and not just the margin. Every repair session before
+the routing also holds data pins to 0.75 ns of slew (``flow/data_slew.tcl``),
+since the kit's Liberty allows 2.5 ns and ``repair_design`` otherwise leaves
+a ``buf_1`` on 300 fF. Both are the flow's own and never reach the
+constraints that the sign-off and the views read. The functional mode checks every
 ``SCD`` pin, so most shift paths get their hold repair in the same pass.
 
 Some paths exist only in a test mode, and the functional repair never sees
@@ -229,8 +266,8 @@ delays (3.2 ns instead of 5.2 ns for ``afe_ctl_clk`` in capture mode).
 Routing
 ~~~~~~~
 
-Signals and clocks are routed on Metal2 to Metal5, with Metal1 for pin access
-only. The tracks are 0.48 um apart on the vertical layers (Metal2, Metal4) and
+Signals are routed on Metal2 to Metal5 and clocks on Metal4 and Metal5, with
+Metal1 for pin access only. The tracks are 0.48 um apart on the vertical layers (Metal2, Metal4) and
 0.42 um on the horizontal ones (Metal3, Metal5), on the cells' grid. The global
 router keeps 35% of Metal2, 50% of Metal3 and 85% of Metal4 and Metal5, since
 Metal2 carries the pins and the short wires and the detailed router is slowest
