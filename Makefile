@@ -36,7 +36,7 @@ $(eval $(call inputs,macros,$(SETTINGS) flow/macros.tcl rtl/stylus_pkg.sv))
 $(eval $(call inputs,pdn,$(SETTINGS) flow/pdn.tcl))
 $(eval $(call inputs,spares,$(SETTINGS) flow/spares.tcl))
 $(eval $(call inputs,global,$(SETTINGS) $(SDC) flow/place.tcl))
-$(eval $(call inputs,place,$(SETTINGS) $(SDC) flow/detail.tcl flow/data_slew.tcl))
+$(eval $(call inputs,place,$(SETTINGS) $(SDC) flow/detail.tcl))
 
 # Synthesis
 synth: $(B)/synth.v

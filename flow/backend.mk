@@ -3,7 +3,7 @@
 # save_image needs a display
 export QT_QPA_PLATFORM := offscreen
 
-.PHONY: scan cts groute route eco finish scan-sim clock-report
+.PHONY: scan cts groute route eco finish scan-sim clock-report clock-picture
 
 # Every stage before the ECO repairs in the functional mode, and the test
 # modes follow with a repair each
@@ -83,3 +83,9 @@ clock-report: $(B)/final.odb
 	@mkdir -p $(B)/logs $(B)/reports
 	REPORT_DB=$(B)/final.odb REPORT_ACTIVITY=$(CLOCK_REPORT_ACTIVITY) REPORT_WORK=$(B)/clock_report \
 	  REPORT_OUT=$(B)/reports/clock_report.txt $(OPENROAD) flow/clock_report.tcl 2>&1 | tee $(B)/logs/clock_report.log
+
+# Picture of the core_clk tree on the final chip, each level in its colour
+clock-picture: $(B)/final.odb
+	@mkdir -p $(B)/logs $(B)/reports
+	MAP_DB=$< MAP_OUT=$(B)/reports/clock_map.txt $(OPENROAD) flow/clock_map.tcl 2>&1 | tee $(B)/logs/clock_map.log
+	python3 flow/clock_picture.py $(B)/reports/clock_map.txt $(B)/reports/clock_tree.png

@@ -29,7 +29,6 @@ foreach constant $constants {
   regexp {^set_case_analysis \S+ (.*)$} $constant -> objects
   eval unset_case_analysis $objects
 }
-source flow/data_slew.tcl
 estimate_parasitics -placement
 repair_design
 foreach constant $constants {

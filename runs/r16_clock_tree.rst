@@ -200,3 +200,11 @@ latest register came at 2.02 ns in place of 2.76. In c6 the registers' own
 spread at global route, macros apart, is 1.66 to 2.00 ns, which leaves the
 insertion target of 2.0 ns and the skew target of 0.35 ns with no margin
 before routing.
+
+The first start of the release run, on 75fbb9f, failed the floorplan check
+on its own placement: placement's repair under the 0.75 ns slew hold added
+1.5% of cell area, and the placed design came to 55.2% over the L against
+52 +/- 3% (r15: 54.9%). It was stopped in the clock-tree stage. The hold now
+starts after the clock tree, whose repair takes over placement's share of
+the work, and the release run started again. The development run below
+kept c6's placement.

@@ -241,11 +241,14 @@ past the 0.30 ns that release 1.2 asks for at the sign-off's slow corner; at
 0.1 ns in r15 it stopped with drive-1 cells on 180 to 240 fF in the worst
 path. The SRAM clock pins get a hold uncertainty of 0.12 ns in every repair
 session (``flow/sram_hold.tcl``), so that the macros' inputs keep 0.10 ns of
-hold at the fast corner and not just the margin. Every repair session before
-the routing also holds data pins to 0.75 ns of slew (``flow/data_slew.tcl``),
-since the kit's Liberty allows 2.5 ns and ``repair_design`` otherwise leaves
-a ``buf_1`` on 300 fF. Both are the flow's own and never reach the
-constraints that the sign-off and the views read. The functional mode checks every
+hold at the fast corner and not just the margin. The repairs after the tree
+and after global routing also hold data pins to 0.75 ns of slew
+(``flow/data_slew.tcl``), since the kit's Liberty allows 2.5 ns and
+``repair_design`` otherwise leaves a ``buf_1`` on 300 fF. Placement keeps the
+kit's limit, because the same hold there added 1.5% of cell area and took the
+placed design to 55.2% over the L, past the floorplan check's 52 +/- 3%. Both
+are the flow's own and never reach the constraints that the sign-off and the
+views read. The functional mode checks every
 ``SCD`` pin, so most shift paths get their hold repair in the same pass.
 
 Some paths exist only in a test mode, and the functional repair never sees

@@ -89,6 +89,21 @@ eight AFE FIFO entries (on ``afe_clk``), the sample outputs of ``afe_rx``, the
 broadcast and magnitude stages in ``stylus_core``, and the event-loaded groups
 in the slices, the baseline unit and the solver's fit engines.
 
+Clock trees
+~~~~~~~~~~~
+
+Every register of ``core_clk`` and ``afe_clk`` takes its clock from a leaf
+driver a few microns away: a copy of its clock gate for a gated register, at
+most four registers to a copy, or an ``sg13g2_buf_2`` for the others, at
+most eight. Above the leaf drivers each clock has one balanced tree of
+``sg13g2_buf_8`` clusters and ``sg13g2_buf_16`` branches, fed from a
+``buf_16`` beside its pad, and routed on Metal4 and Metal5. A gated and a
+free register therefore sit at the same depth, and nothing is built behind a
+gate. The SRAM clock pins hang on the clusters, one leaf driver ahead of the
+registers, which the macros' read path uses. ``tck`` has the tree builder's
+own tree from its pad buffer, since it has no gates and a 100 ns period. The
+back end's clock trees give the sizes and the figures.
+
 Resets
 ~~~~~~
 
