@@ -122,7 +122,7 @@ dict for {clock net} $root_nets {
   set x [expr {min(max($pad_x, [$core_box xMin]), [$core_box xMax] - round(10 * $dbu))}]
   set y [expr {min(max($pad_y, [$core_box yMin]), [$core_box yMax] - round(10 * $dbu))}]
   set driver [odb::dbInst_create $block $trunk_master clktrunk_$clock]
-  set trunk [odb::dbNet_create $block clktrunk_$clock]
+  set trunk [odb::dbNet_create $block clktrunknet_$clock]
   $trunk setSigType CLOCK
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal]} {
@@ -170,14 +170,16 @@ foreach gate [$block getInsts] {
 }
 
 # Leaf buffers
+# A net never takes its driver's name, since a parasitics reader takes the
+# net's node clkleaf_core_clk_226:56 for pin 56 of that cell and drops it.
 set buffer_master [[ord::get_db] findMaster $leaf_buffer]
 set leaf_buffers 0
 foreach clock $leaf_clocks {
   set root [dict get $root_nets $clock]
   foreach group [leaf_groups [register_clock_pins $root] $buffer_group_size] {
-    set name clkleaf_${clock}_[incr leaf_buffers]
-    set buffer [odb::dbInst_create $block $buffer_master $name]
-    set leaf_net [odb::dbNet_create $block $name]
+    incr leaf_buffers
+    set buffer [odb::dbInst_create $block $buffer_master clkleaf_${clock}_$leaf_buffers]
+    set leaf_net [odb::dbNet_create $block clkleafnet_${clock}_$leaf_buffers]
     $leaf_net setSigType CLOCK
     [$buffer findITerm A] connect $root
     [$buffer findITerm X] connect $leaf_net
