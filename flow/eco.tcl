@@ -87,12 +87,12 @@ global_route -start_incremental
 # the rest, most of the early end straight on the register tree, and the
 # latest behind the bins' gated magnitude trees and on the SRAM wrappers'
 # registers. The tree cannot be made earlier at its far end on a routed
-# chip, so in the functional mode each register that arrives more
-# than 0.70 ns before the latest gets a clock buffer ahead of its pin, one for
-# the early pins of each clock net, and the pass repeats while any stay
-# early; the last 50 ps are left for the routing that follows. On r09's
-# final database the 805 registers this would move had at least 0.20 ns of
-# setup slack from their outputs and 0.07 ns of hold slack at their inputs.
+# chip, so in the functional mode each register that arrives more than the
+# skew goal below before the latest gets a clock buffer ahead of its pin, one
+# for the early pins of each clock net, and the pass repeats while any stay
+# early. On r09's final database the 805 registers that a goal of 0.70 ns
+# would move had at least 0.20 ns of setup slack from their outputs and
+# 0.07 ns of hold slack at their inputs.
 proc core_clk_latencies {} {
   set clock [get_clocks core_clk]
   set half [expr {[get_property $clock period] / 2.0}]
