@@ -12,11 +12,11 @@ CHECK_TIMEOUT := timeout 1500
 $(B)/final.v $(B)/final.odb: $(B)/final.gds ;
 
 .PHONY: checks check-fourstate-rtl check-fourstate check-gate check-utilization \
-  check-clocks-slow check-clocks-fast check-topmetal2 check-power check-bsdl-layout
+  check-clocks-slow check-clocks-fast check-sram-hold check-topmetal2 check-power check-bsdl-layout
 
 checks:
 	$(call steps,check-fourstate-rtl check-fourstate check-gate check-utilization \
-	  check-clocks-slow check-clocks-fast check-topmetal2 check-power check-bsdl-layout,checks)
+	  check-clocks-slow check-clocks-fast check-sram-hold check-topmetal2 check-power check-bsdl-layout,checks)
 
 # Four-state simulation after reset
 check-fourstate-rtl:
@@ -44,6 +44,15 @@ check-clocks-slow check-clocks-fast: check-clocks-%: $(FINAL_DB)
 	CHECK_DB=$(FINAL_DB) CHECK_CORNER=$* CHECK_WORK=$(CHECKS_BUILD)/clocks \
 	  $(CHECK_TIMEOUT) $(OPENROAD) signoff/checks/clock_tree.tcl 2>&1 \
 	  | tee $(CHECK_LOGS)/clocks_$*.log | grep -E '^(CLOCK|Error)'
+
+# Hold at the SRAM inputs at the fast corner, in the modes that clock them
+check-sram-hold: $(FINAL_DB)
+	@mkdir -p $(CHECK_LOGS)
+	for mode in func bist tap; do \
+	  CHECK_DB=$(FINAL_DB) CHECK_MODE=$$mode CHECK_WORK=$(CHECKS_BUILD)/sram_hold/$$mode \
+	    $(CHECK_TIMEOUT) $(OPENROAD) signoff/checks/sram_hold.tcl 2>&1 \
+	    | tee $(CHECK_LOGS)/sram_hold_$$mode.log | grep -E '^(SRAM|Error)'; \
+	done
 
 check-topmetal2: $(FINAL_GDS)
 	@mkdir -p $(CHECK_LOGS)

@@ -42,6 +42,13 @@ failure too.
    * - ``check-clocks-slow``, ``check-clocks-fast``
      - ``signoff/checks/clock_tree.tcl``
      - a clock's registers spread by more than its skew budget
+   * - ``check-sram-hold``
+     - ``signoff/checks/sram_hold.tcl``
+     - an SRAM input keeps less than 0.10 ns of hold at the fast corner in
+       func, bist or tap, with parasitics extracted as the sign-off does,
+       or no input has a hold check. Added after r17's run, and run by hand
+       on its chip (0.110 ns in each mode); with a limit of 0.20 ns it
+       failed there on ``A_DIN[35]`` of the baseline SRAM
    * - ``check-topmetal2``
      - ``signoff/checks/topmetal2_spacing.py``
      - two TopMetal2 shapes break the kit's TM2.bR
