@@ -327,3 +327,117 @@ hand to check figures.
      - ``make checks`` on r13's chip (9 of 9, pen workload 98.785 mW
        against BIST's 81.091 mW); r15, the release run of 1.1 (9 of 9);
        ``make metal-eco-checks`` on both trials of r15's chip
+
+Clock tree, margins and power of release 1.2
+--------------------------------------------
+
+Release 1.1's clock tree, timing margin and power were reviewed from its
+release run r15, with the tree listed level by level (``make
+clock-report``) and drawn (``make clock-picture``). Each row is a target of
+release 1.2, the case in r15 that missed it, and the run that measures it.
+Release 1.2's run is r17, ``make signoff`` from a clean checkout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 33
+     - ``core_clk`` insertion of 2.85 to 3.49 ns at the slow corner, near
+       half the period, so the 5% derate takes about 0.17 ns from every path
+       that leaves the common trunk early. The tree builder buffered its
+       H-tree every 130 to 190 um, and a register sat 21 to 23 cells from
+       the pad. Target: at most 2.0 ns.
+     - serious
+     - Leaf drivers beside the registers, one tree down to them, a
+       ``buf_16`` beside the pad, a branch buffer every 400 um, clock nets
+       on Metal4 and Metal5.
+     - r17's own clock check: 1.677 to 2.041 ns. Missed by
+       0.041 ns (first attempt); the latest registers are the gated
+       magnitude bus in ``stylus_core``
+   * - 34
+     - ``core_clk`` skew of 0.642 ns at the slow corner, reached only after
+       the ECO's skew step had added 35 branch buffers on the routed chip.
+       Gate copies of one or two registers had no tree and sat two levels
+       short. Target: at most 0.35 ns from the tree and routing, with at
+       most 20 buffers from the ECO.
+     - serious
+     - Gated and free registers at the same depth behind leaf drivers of
+       matched delay; the ECO's step aims at 0.30 ns within 20 buffers, the
+       earliest branches first.
+     - r17's own clock check: 0.364 ns at the slow corner with 40
+       ECO buffers (20 in each functional round). Both missed (first
+       attempt): the step's budget counts one session only
+   * - 35
+     - 36.0 of 98.8 mW of the pen workload in clock cells: 2,852 ``buf_16``
+       on ``core_clk``, 1,751 of them leaves that drove four or five flops
+       behind an input pin of 17 fF. Target: ``core_clk`` clock power at
+       least 25% below r15's.
+     - serious
+     - The leaves are ``sg13g2_buf_2`` and gate copies; ``buf_8`` clusters
+       and ``buf_16`` only on the branches.
+     - r17: 20.14 mW in the sign-off (44% below 35.93),
+       19.82 mW of core_clk clock cells in ``make clock-report`` (35.59 in
+       r15)
+   * - 36
+     - The worst setup path (+0.116 ns) spent 2.5 of 6.69 ns in two
+       drive-1 cells on 240 and 177 fF: repair stopped at its 0.05 to 0.1
+       ns margin, and ``repair_design`` accepts the kit's 2.5 ns slew.
+       Target: at least +0.30 ns in func, capture, bist and tap at the slow
+       corner.
+     - serious
+     - Repair to 0.35 ns of margin (0.32 in the ECO), and data pins held to
+       0.75 ns of slew in the repairs after the tree and global routing.
+     - r17: +0.552 ns at the slow corner in func, capture and
+       bist, +0.648 ns in tap; ``first_add_reg`` no longer near the worst
+       in any bin
+   * - 37
+     - The SRAM inputs kept 0.04 ns of hold at the fast corner, where repair
+       stopped at its margin. Target: at least 0.10 ns, and hold at least
+       +0.04 ns in every mode at both corners.
+     - minor
+     - 0.12 ns of hold uncertainty on the SRAM clock pins in every repair
+       session (``flow/sram_hold.tcl``), never in the constraints.
+     - r17: +0.044 ns at the fast corner (every mode); 0.110 ns
+       at the SRAM inputs in func, bist and tap
+       (``signoff/checks/sram_hold.tcl``, run by hand on r17's chip)
+   * - 38
+     - Target: the workload's power at least 10% below r15's 94.44 mW, with
+       BIST's power recomputed and the IR drop within its limit at the
+       heavier of the two.
+     - serious
+     - The clock tree above; nothing else changes the power.
+     - r17: 78.51 mW in the sign-off (16.9% below); our own
+       check 82.809 mW for the workload against 67.431 mW for BIST, IR
+       drop 0.907%
+   * - 39
+     - A tree with new cells can break what 1.1 held: clock slew, the spare
+       cells' share and reach, the chains, DRC, LVS, antennas, the test
+       simulations, the views, coverage, mutants and the cell ceiling.
+     - serious
+     - Spares and revision ties stay off the tree (their flops' clocks are
+       tied), and the leaf drivers are placed before the tree.
+     - r17: SIGNOFF OPEN on the same two rows as 1.1, every view
+       read back, the scan shift simulation, 9 of 9 own checks, spare reach
+       199 um, 71,530 cells
+   * - 40
+     - With the 0.75 ns slew hold in placement's repair too, the placed
+       design came to 55.2% over the L, past the floorplan check's 52 +/- 3%
+       (first start of r17, on 75fbb9f).
+     - serious
+     - The hold starts with the repair after the clock tree.
+     - the floorplan check in CI and in r17 (54.9%)
+   * - 41
+     - A leaf buffer and its net both named ``clkleaf_core_clk_226``: the
+       parasitics reader took the net's nodes for pins of the cell and
+       dropped them (STA-1652 on the ECO's SPEF of the development run), so
+       every free register's leaf net was timed without its wire.
+     - serious
+     - Trunk and leaf nets are named ``clktrunknet_*`` and
+       ``clkleafnet_*``.
+     - r17's logs: no STA-1652 on the ECO's or the sign-off's parasitics
+       (none in any of its logs)

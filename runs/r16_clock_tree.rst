@@ -208,3 +208,32 @@ on its own placement: placement's repair under the 0.75 ns slew hold added
 starts after the clock tree, whose repair takes over placement's share of
 the work, and the release run started again. The development run below
 kept c6's placement.
+
+Development run
+---------------
+
+r16 took c6's placement on through the tree, routing, the ECO, finishing,
+the whole sign-off and our own checks, in the working tree of 2a2f341 (with
+the ECO's comment of 720cd89). Its placement differs from a clean build's
+in the 0.75 ns slew hold, which placement no longer has. A first pass of
+it, on the tree before 2a2f341, was stopped in its ECO when the leaf
+buffers' nets, named as their cells, lost their wires in the ECO's SPEF
+(STA-1652 on ``clkleaf_core_clk_226:56`` and others).
+
+.. code-block:: text
+
+   SIGNOFF OPEN stylus (not signed off): 28 passed; open: routing, electrical;
+   not applicable: frozen, rebuilt, levels, record
+   CLOCK PASS slow core_clk: 7042 registers, insertion 1.689 to 2.071 ns (mean 1.899), skew 0.381 ns
+   CLOCK PASS fast core_clk: 7042 registers, insertion 0.739 to 0.964 ns (mean 0.844), skew 0.225 ns
+   eco: core_clk registers 1.420 to 2.055 ns at the slow corner before skew pass 1
+   eco: core_clk registers 1.474 to 2.055 ns at the slow corner after 19 branch and 1 pin skew buffers
+   eco: core_clk registers 1.583 to 2.059 ns at the slow corner before skew pass 1
+   eco: core_clk registers 1.678 to 2.059 ns at the slow corner after 20 branch and 0 pin skew buffers
+   POWER workload 82.812 mW, BIST 67.460 mW (own check); sign-off 78.52 mW, clock 20.17 mW
+   setup +0.522 ns, hold +0.042 ns, clock slew 120.15 ps, 71,548 cells, own checks 9 of 9
+
+The ECO's skew step runs in both of the ECO's functional rounds, and each
+took its 20 buffers, so the step added 40. r17, the release run, built the
+same tree on a clean build's placement; its figures are in
+``runs/r17_release.rst``.

@@ -4,7 +4,7 @@ Runs
 Each row is one run of the flow on the full chip. Stage is the last stage
 reached. Slack is setup at the slow corner with the func constraints: before
 any clock tree (ideal clocks) for r01 and r02, and from the sign-off's
-extracted timing for r03, r05, r09, r11, r12, r13 and r15, where hold is the worst over every mode
+extracted timing for r03, r05, r09, r11, r12, r13, r15, r16 and r17, where hold is the worst over every mode
 and corner.
 Area is standard-cell area without the macros.
 
@@ -195,11 +195,37 @@ Area is standard-cell area without the macros.
      - 72,442 final
      - 1,165,175
      - 61.8%
+   * - r16
+     - 720cd89 but placement, the development run of 1.2 from r15's
+       placement (data slew held there too, as in trial c6)
+     - GDS, whole sign-off
+     - +0.522
+     - 0
+     - +0.042
+     - 0
+     - 0
+     - 71,548 final
+     - 1,085,918
+     - 58.7%
+   * - r17
+     - 2a2f341, make signoff from a clean checkout beside the lock; the
+       first release run of 1.2
+     - GDS, whole sign-off
+     - +0.552
+     - 0
+     - +0.044
+     - 0
+     - 0
+     - 71,530 final
+     - 1,085,699
+     - 58.7%
 
 Records: ``r01_eight_bins.rst``, ``r02_six_bins.rst``,
 ``r03_first_routed.rst``, ``r04_folded_booth.rst``, ``r05_make_signoff.rst``, ``r06_eco_margins.rst``
 (r06 and r07), ``r08_corners_and_fences.rst`` (r08 to r08c), ``r09_make_signoff.rst``,
 ``r11_make_signoff.rst`` (r10 and r11), ``r12_release.rst``, ``r13_spares.rst``,
 the metal-only ECO trial on r13's chip, ``r13_metal_eco_trial.rst``,
-``r15_release.rst`` (r14 and r15), and the metal-only ECO trials on r15's
-chip, ``r15_metal_eco_trial.rst``.
+``r15_release.rst`` (r14 and r15), the metal-only ECO trials on r15's
+chip, ``r15_metal_eco_trial.rst``, the clock tree's trials and development
+run of 1.2, ``r16_clock_tree.rst``, and 1.2's first release run,
+``r17_release.rst``.
