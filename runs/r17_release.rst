@@ -124,7 +124,7 @@ The clock tree
 
    core_clk: 7042 register clock pins, 8 macro clock pins (make clock-report)
    buffers and inverters: 657 buf_2, 362 buf_8, 103 buf_16 (r15: 92 buf_8, 2,852 buf_16)
-   gate copies: 1,589 (r15: 565); registers behind a gate: 4,746 of 7,042 (67.4%)
+   clock gates with their copies: 1,589 (r15: 565); registers behind a gate: 4,746 of 7,042 (67.4%)
    cells between the pad and a register clock pin:
     cells registers          r15: cells registers
         8       978                   15 to 20     619

@@ -49,7 +49,7 @@ revision of 1.1 starts.
 | run | r17: `make signoff` in a fresh clone with an empty build folder and the lock beside it, 145 minutes on 8 threads, exit 0 (`runs/r17_release.rst`) |
 | result | `SIGNOFF OPEN stylus (not signed off): 28 passed; open: routing, electrical; not applicable: frozen, rebuilt, levels, record` |
 | signed off | no: SIGNOFF OPEN is not a sign-off, two rows stay open, and three of 1.2's targets are missed |
-| what changed | every register clocked from a leaf driver beside it (1,589 gate copies of at most four registers, 658 `buf_2` of at most eight), one tree per clock down to them, a `buf_16` at each clock pad, a branch buffer every 400 um, clock nets on Metal4 and Metal5; repair to 0.35 ns of setup margin with data slew held to 0.75 ns after the tree; 0.12 ns of hold uncertainty on the SRAM clock pins in repair; the ECO's skew step aimed at 0.30 ns within 20 buffers a session; `make clock-report`, `make clock-picture` and the SRAM hold check |
+| what changed | every register clocked from a leaf driver beside it (1,589 clock gates with their copies, of at most four registers each, and 658 `buf_2` of at most eight), one tree per clock down to them, a `buf_16` at each clock pad, a branch buffer every 400 um, clock nets on Metal4 and Metal5; repair to 0.35 ns of setup margin with data slew held to 0.75 ns after the tree; 0.12 ns of hold uncertainty on the SRAM clock pins in repair; the ECO's skew step aimed at 0.30 ns within 20 buffers a session; `make clock-report`, `make clock-picture` and the SRAM hold check |
 | missed | `core_clk` insertion 2.041 ns (target 2.0), skew 0.364 ns (0.35), ECO skew buffers 40 (20), each at its first attempt |
 
 | figure | r15 (1.1) | r17 |
