@@ -1,5 +1,5 @@
 r16: the core_clk tree rebuilt at its cause, development of release 1.2
-=====================================================================
+=======================================================================
 
 Release 1.1 (run r15) closed timing with little to spare, and its clock tree
 was the weakest part of the layout. This record gives where r15's power
