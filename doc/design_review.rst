@@ -371,7 +371,9 @@ Release 1.2's run is r17, ``make signoff`` from a clean checkout.
        earliest branches first.
      - r17's own clock check: 0.364 ns at the slow corner with 40
        ECO buffers (20 in each functional round). Both missed (first
-       attempt): the step's budget counts one session only
+       attempt): the step's budget counted one session only. With the
+       budget over the whole ECO, on a copy of r17's routing: 20 buffers
+       and 0.455 ns
    * - 35
      - 36.0 of 98.8 mW of the pen workload in clock cells: 2,852 ``buf_16``
        on ``core_clk``, 1,751 of them leaves that drove four or five flops

@@ -150,12 +150,20 @@ proc clock_parents {pins} {
 
 # Since the tree drives every register from a leaf driver beside it, the
 # step only trims: it aims at 0.30 ns and adds 20 buffers at most, the
-# earliest branches first.
+# earliest branches first. The budget holds for the whole ECO, whose
+# functional mode runs twice, so the buffers of earlier rounds count (r17
+# took 20 in each round).
 set skew_goal 0.30
 set skew_step 0.20
 set skew_budget 20
 set skew_buffers 0
 set branch_buffers 0
+foreach inst [$block getInsts] {
+  if {[string match *eco_branch_* [$inst getName]] || [string match *eco_skew_* [$inst getName]]} {
+    incr skew_budget -1
+  }
+}
+set skew_budget [expr {max(0, $skew_budget)}]
 if {$mode eq "func"} {
   set dbu [$block getDbUnitsPerMicron]
   for {set pass 1} {$pass <= 8 && $branch_buffers + $skew_buffers < $skew_budget} {incr pass} {

@@ -223,8 +223,13 @@ What is missed, and what to try next
   buffer sized to its load would close most of the gap.
 * ECO buffers (40 against 20). The budget of the ECO's skew step counts the
   buffers of its own session, and the ECO runs the functional mode twice,
-  so each round took 20. The step must count the ``eco_branch`` and
-  ``eco_skew`` cells already in the database.
+  so each round took 20. Since 7207fa3 the step counts the ``eco_branch``
+  and ``eco_skew`` cells already in the database. That ECO, run again on a
+  copy of r17's routed database, took its 20 buffers in the first round and
+  none in the last, and left the registers 1.587 to 2.042 ns apart at the
+  slow corner (own check, skew 0.455 ns). So the second round's 20 buffers
+  had taken r17 from 0.455 to 0.364 ns, and within 20 buffers the skew
+  target needs a better balanced tree.
 
 These are the first attempt at each of the three targets. The trials of
 ``runs/r16_clock_tree.rst`` ran on the tree before routing and are not
