@@ -223,7 +223,7 @@ What is missed, and what to try next
   buffer sized to its load would close most of the gap.
 * ECO buffers (40 against 20). The budget of the ECO's skew step counts the
   buffers of its own session, and the ECO runs the functional mode twice,
-  so each round took 20. Since 7207fa3 the step counts the ``eco_branch``
+  so each round took 20. After r17 the step counts the ``eco_branch``
   and ``eco_skew`` cells already in the database. That ECO, run again on a
   copy of r17's routed database, took its 20 buffers in the first round and
   none in the last, and left the registers 1.587 to 2.042 ns apart at the
