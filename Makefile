@@ -5,15 +5,38 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .SUFFIXES:
 
-export FLOW_BUILD ?= build/flow
+# The chip: stylus (six bins), or the eight-bin derivative with CHIP=stylus_b8,
+# which builds in a folder of its own so that both can run side by side. A
+# build folder given on the command line wins; one in the environment does
+# not, since a make for the other chip exports its own.
+export CHIP ?= stylus
+ifeq ($(CHIP),stylus)
+export DESIGN_JSON := design.json
+CHIP_BUILD := build
+else
+export DESIGN_JSON := designs/$(CHIP).json
+CHIP_BUILD := build/$(CHIP)
+endif
+ifeq ($(wildcard $(DESIGN_JSON)),)
+$(error no design file $(DESIGN_JSON) for CHIP=$(CHIP))
+endif
+ifneq ($(origin FLOW_BUILD),command line)
+FLOW_BUILD := $(CHIP_BUILD)/flow
+endif
+ifneq ($(origin CHECKS_BUILD),command line)
+CHECKS_BUILD := $(CHIP_BUILD)/scripts
+endif
+export FLOW_BUILD CHECKS_BUILD
+SIGNOFF_OUT := $(CHIP_BUILD)/signoff
 B := $(FLOW_BUILD)
 OPENROAD := openroad -no_init -exit
-SIGNOFF_CONFIG := signoff/stylus.toml
+SIGNOFF_CONFIG := signoff/$(CHIP).toml
+BSDL := bsdl/$(CHIP).bsd
 
-json = $(shell python3 -c 'import json; d = json.load(open("design.json")); print(" ".join($(1)))')
+json = $(shell python3 -c 'import json; d = json.load(open("$(DESIGN_JSON)")); print(" ".join($(1)))')
 RTL := $(call json,d["files"])
 SDC := $(call json,d["flow"]["sdc"]) $(wildcard constraints/*.tcl)
-SETTINGS := flow/settings.tcl design.json
+SETTINGS := flow/settings.tcl $(DESIGN_JSON)
 
 .PHONY: all synth floorplan pads macros pdn spares global scan place check-constraints check-floorplan check-bsdl \
   model check-model bench early ci signoff signoff-run clean FORCE
@@ -32,7 +55,7 @@ endef
 $(eval $(call inputs,synth,$(RTL) $(SETTINGS) flow/synth.tcl flow/scan_flop_map.v flow/tie_scan_pins.tcl))
 $(eval $(call inputs,floorplan,$(SETTINGS) flow/floorplan.tcl))
 $(eval $(call inputs,pads,$(SETTINGS) flow/pads.tcl))
-$(eval $(call inputs,macros,$(SETTINGS) flow/macros.tcl rtl/stylus_pkg.sv))
+$(eval $(call inputs,macros,$(SETTINGS) flow/macros.tcl))
 $(eval $(call inputs,pdn,$(SETTINGS) flow/pdn.tcl))
 $(eval $(call inputs,spares,$(SETTINGS) flow/spares.tcl))
 $(eval $(call inputs,global,$(SETTINGS) $(SDC) flow/place.tcl))
@@ -87,7 +110,7 @@ check-floorplan: $(B)/place.odb
 
 # Pin map of the BSDL against the pad ring
 check-bsdl:
-	python3 flow/bsdl_pin_map.py --check
+	python3 flow/bsdl_pin_map.py --check --bsdl $(BSDL)
 
 # Reference model and bench
 model:
@@ -97,11 +120,11 @@ check-model:
 	python3 model/check_model.py
 
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out $(SIGNOFF_OUT)/bench
 
 # Constraints and taps on the placed design
 early: $(B)/place.odb
-	signoff run $(SIGNOFF_CONFIG) --early $(B)/place.odb -j 8 --out build/signoff/early
+	signoff run $(SIGNOFF_CONFIG) --early $(B)/place.odb -j 8 --out $(SIGNOFF_OUT)/early
 
 # Steps that run even when an earlier one failed, with a count at the end
 define steps
@@ -116,8 +139,13 @@ define steps
 	test $$failed -eq 0
 endef
 
+# The derivative's targets from a make of the stylus chip (bench-b8 and so on)
+%-b8:
+	$(MAKE) --no-print-directory CHIP=stylus_b8 $*
+
 ci:
-	$(call steps,check-model check-bsdl bench place check-constraints check-floorplan early,ci)
+	$(call steps,check-model check-bsdl bench place check-constraints check-floorplan early \
+	  check-bsdl-b8 bench-b8 place-b8 check-constraints-b8 check-floorplan-b8 early-b8,ci)
 
 include flow/backend.mk
 include signoff/checks.mk
@@ -127,11 +155,11 @@ include flow/metal_eco.mk
 # Every level from its sources to the GDS, then the whole sign-off and our own
 # checks. It takes hours and runs outside CI.
 signoff-run: $(B)/final.gds
-	signoff run $(SIGNOFF_CONFIG) -j 8 --record --out build/signoff/stylus
-	python3 flow/path_excerpt.py build/signoff/stylus -o build/signoff/stylus_paths.txt
+	signoff run $(SIGNOFF_CONFIG) -j 8 --record --out $(SIGNOFF_OUT)/$(CHIP)
+	python3 flow/path_excerpt.py $(SIGNOFF_OUT)/$(CHIP) -o $(SIGNOFF_OUT)/$(CHIP)_paths.txt
 
 signoff:
 	$(call steps,check-model check-bsdl bench place check-constraints check-floorplan early finish views scan-sim signoff-run checks,signoff)
 
 clean:
-	rm -rf $(B) build/signoff
+	rm -rf $(B) $(SIGNOFF_OUT)

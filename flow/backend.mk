@@ -71,7 +71,7 @@ $(B)/final.gds: $(B)/eco.odb $(B)/finish.inputs
 # Scan shift simulation on the final netlist, against the test pin map's
 # chain table as handed off
 scan-sim: $(B)/final.gds $(B)/views/test_pin_map.txt
-	tests/scan/run.sh $(B)/final.v $(B)/reports/scan_chains.txt $(B)/views/test_pin_map.txt 2>&1 \
+	SCAN_WORK=$(CHECKS_BUILD)/scan tests/scan/run.sh $(B)/final.v $(B)/reports/scan_chains.txt $(B)/views/test_pin_map.txt 2>&1 \
 	  | tee $(B)/logs/scan_sim.log
 
 # Clock trees and power of the final chip under the pen workload, with the

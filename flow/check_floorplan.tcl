@@ -149,10 +149,25 @@ verdict floorplan_utilization \
   [format "%.1f%% over the L (%d cells, %.0f um2 of cells and %.0f um2 of macros on %.0f um2), target %.0f%%" \
     $utilization $cells $cell_area $macro_area $l_area $target_utilization]
 
+# Utilization at the floorplan, with the spare cells, as the spare stage
+# reported it
+set spares_report $report_dir/spares.txt
+if {![file exists $spares_report]} {
+  error "check: no spare report $spares_report"
+}
+set handle [open $spares_report]
+set found [regexp {utilization over the L ([0-9.]+)% without spares, ([0-9.]+)% with them} [read $handle] -> - with_spares]
+close $handle
+if {!$found} {
+  error "check: no utilization line in $spares_report"
+}
+verdict floorplan_utilization_spares \
+  [expr {abs($with_spares - $target_utilization) <= $floorplan_tolerance}] \
+  [format "%.1f%% over the L at the floorplan with the spare cells, target %.0f%% within %.0f" \
+    $with_spares $target_utilization $floorplan_tolerance]
+
 # Macros: orientation, place, bin count and keep-outs
-set package [open rtl/stylus_pkg.sv]
-regexp {NUM_BINS\s*=\s*(\d+)} [read $package] -> num_bins
-close $package
+# num_bins: the chip's bin count from flow/settings.tcl
 set bins 0
 set wrong {}
 foreach inst $macros {
@@ -224,6 +239,45 @@ foreach inst $macros {
 }
 verdict macro_pairs [expr {$facing == 2 * ($num_bins / 2)}] \
   "$facing bin macros face their partner across a [format %.0f $bin_strip_height] um strip"
+
+# Bin exchange: the half-perimeter of each bin macro's data nets, which carry
+# the 512 bits each way between the macro and its slice every two cycles
+set long_bins {}
+set exchange_means {}
+foreach inst $macros {
+  if {[[$inst getMaster] getName] ne $bin_sram || ![regexp {bin[_\[\\]+(\d+)} [$inst getName] -> index]} {
+    continue
+  }
+  set nets 0
+  set total 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![regexp {^A_(DIN|DOUT)\[} [[$iterm getMTerm] getName]] || $net eq "NULL"} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach pin [$net getITerms] {
+      set box [[$pin getInst] getBBox]
+      lassign [$pin getAvgXY] found x y
+      if {!$found} {
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      }
+      lappend xs $x
+      lappend ys $y
+    }
+    incr nets
+    incr total [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  }
+  set mean [expr {$nets ? [microns $total] / $nets : 0.0}]
+  lappend exchange_means [format "%d %.0f" $index $mean]
+  if {$nets != 128 || $mean > $bin_exchange_mean_um} {
+    lappend long_bins "bin $index ($nets nets, [format %.0f $mean] um)"
+  }
+}
+verdict bin_exchange [expr {$long_bins eq {} && [llength $exchange_means] == $num_bins}] \
+  "mean data net of each bin macro within [format %.0f $bin_exchange_mean_um] um (bin, um: [join $exchange_means {, }])[expr {$long_bins eq {} ? "" : ", too long: [join $long_bins {, }]"}]"
 
 set halo [expr {round($macro_halo * $dbu)}]
 set intruders 0

@@ -8,7 +8,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 package require json
-set handle [open design.json]
+set handle [open $design_json]
 set sdc_files [dict get [json::json2dict [read $handle]] flow sdc]
 close $handle
 foreach sdc $sdc_files {

@@ -8,13 +8,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 lassign $core_area core_x0 core_y0
 
-# Bin count from the package
-set package [open rtl/stylus_pkg.sv]
-set found [regexp {NUM_BINS\s*=\s*(\d+)} [read $package] -> num_bins]
-close $package
-if {!$found} {
-  error "macros: NUM_BINS not found in rtl/stylus_pkg.sv"
-}
+# num_bins: the chip's bin count, from its design file's defines (flow/settings.tcl)
 
 # SRAMs by master and instance name
 set bin_macros {}

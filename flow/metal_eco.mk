@@ -3,7 +3,7 @@
 ECO_START ?= $(B)/final.odb
 ECO_OUT ?= $(B)/metal_eco
 ECO_THREADS ?= 4
-ECO_SIGNOFF_CONFIG := signoff/stylus_metal_eco.toml
+ECO_SIGNOFF_CONFIG := signoff/$(CHIP)_metal_eco.toml
 
 .PHONY: metal-eco metal-eco-signoff metal-eco-checks
 
@@ -25,7 +25,7 @@ $(ECO_OUT)/final.def $(ECO_OUT)/final.v: $(ECO_OUT)/final.odb ;
 
 metal-eco-signoff: $(ECO_OUT)/final.gds
 	signoff run $(ECO_SIGNOFF_CONFIG) -D start=$(patsubst %/,%,$(dir $(ECO_START))) -D eco=$(ECO_OUT) \
-	  -j 8 --out build/signoff/metal_eco
+	  -j 8 --out $(SIGNOFF_OUT)/metal_eco
 
 # Our own checks on the ECO's netlist, database and GDS, in $(ECO_OUT)/checks.
 # ECO_FLIPS lists the version bits that the ECO moved (for example "1"), and

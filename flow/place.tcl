@@ -6,7 +6,7 @@ read_kit slow
 read_db $build_dir/spares.odb
 
 package require json
-set handle [open design.json]
+set handle [open $design_json]
 set sdc_files [dict get [json::json2dict [read $handle]] flow sdc]
 close $handle
 

@@ -7,7 +7,7 @@ read_kit {slow fast}
 read_db [expr {$step eq "global" ? "$build_dir/cts.odb" : "$build_dir/groute.odb"}]
 
 package require json
-set handle [open design.json]
+set handle [open $design_json]
 set sdc_files [dict get [json::json2dict [read $handle]] flow sdc]
 close $handle
 set ::clock_tree_built 1

@@ -1,4 +1,26 @@
-# Flow settings for the stylus chip, by stage
+# Flow settings for the stylus chip and its eight-bin derivative, by stage
+
+# Chip: stylus (six bins, design.json) or the derivative stylus_b8 (eight bins,
+# designs/stylus_b8.json), chosen by CHIP as the Makefile sets it. Both have
+# the top module stylus. The derivative's own settings follow the stylus
+# chip's at the end of this file and replace them.
+set chip [expr {[info exists ::env(CHIP)] && $::env(CHIP) ne "" ? $::env(CHIP) : "stylus"}]
+if {$chip ni {stylus stylus_b8}} {
+  error "settings: no chip $chip (stylus or stylus_b8)"
+}
+set design_json [expr {$chip eq "stylus" ? "design.json" : "designs/$chip.json"}]
+
+# The design file's defines, as a dict, and the bin count that they give
+proc design_defines {} {
+  global design_json
+  package require json
+  set handle [open $design_json]
+  set design [json::json2dict [read $handle]]
+  close $handle
+  return [expr {[dict exists $design defines] ? [dict get $design defines] : {}}]
+}
+set defines [design_defines]
+set num_bins [expr {[dict exists $defines STYLUS_NUM_BINS] ? [dict get $defines STYLUS_NUM_BINS] : 6}]
 
 # Run
 set design stylus
@@ -64,6 +86,7 @@ set units {
   bist u_bist
 }
 set target_utilization 52.0
+set floorplan_tolerance 1.0
 set utilization_tolerance 3.0
 
 # Pad ring: sides in placement order (south and north west to east, east and
@@ -103,6 +126,7 @@ set bin_pair_gap 2.28
 set baseline_sram_origin {60 865}
 set fifo_sram_origin {700 1565}
 set macro_halo 20.0
+set bin_exchange_mean_um 100.0
 
 # Power grid
 set ring_width 10.0
@@ -319,4 +343,22 @@ proc stream_chip {stream_log} {
     -rd tech_file=$build_dir/final.lyt \
     -rd layer_map=$platform_dir/sg13g2.map \
     -r $::env(FLOW_HOME)/util/def2stream.py >>& $stream_log
+}
+
+# Eight-bin derivative
+# The core keeps the stylus chip's width and grows north: 534 rows, so that
+# cells, spares and ten macros fill 52% of the L at the floorplan. The notch
+# keeps its width and is a sixth of the core. The second bin column holds
+# two pairs above the notch, and the report FIFO moves to the core's north
+# edge above them.
+if {$chip eq "stylus_b8"} {
+  set die_area {0 0 2520 2745}
+  set core_area {360 362.88 2160 2381.40}
+  set notch {1420 362.88 2160 1179.36}
+  set bin_columns {
+    {60 0}
+    {915 825}
+  }
+  set baseline_sram_origin {60 865}
+  set fifo_sram_origin {700 1899.7}
 }

@@ -3,7 +3,7 @@ yosys -import
 source flow/settings.tcl
 
 package require json
-set handle [open design.json]
+set handle [open $design_json]
 set rtl_files [dict get [json::json2dict [read $handle]] files]
 close $handle
 
@@ -13,7 +13,12 @@ foreach lib $slow_libs {
 }
 
 # Elaboration
-read_slang --top $design --keep-hierarchy --ignore-assertions {*}$rtl_files
+# The chip's defines (the derivative's bin count) from its design file
+set define_args {}
+dict for {name value} $defines {
+  lappend define_args -D $name=$value
+}
+read_slang --top $design --keep-hierarchy --ignore-assertions {*}$define_args {*}$rtl_files
 setattr -unset init
 hierarchy -check -top $design
 

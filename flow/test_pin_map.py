@@ -155,6 +155,9 @@ def main():
         f"{'chain':<7}{'scan in':<13}{'scan out':<16}{'flops':>6}{'afe_clk':>9}{'core_clk':>10}"
         f"{'lockup after':>14}",
     ]
+    chip = os.environ.get("CHIP", "stylus")
+    if chip != "stylus":
+        lines.insert(1, f"Chip {chip}, built from the stylus RTL with its own bin count")
     for chain, rows in zip(chains, tables):
         afe = sum(1 for row in rows if row[1] == "afe_clk")
         lines.append(f"{chain['index']:<7}{chain['scan_in']:<13}{chain['scan_out']:<16}{chain['flops']:>6}"

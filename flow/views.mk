@@ -1,4 +1,6 @@
-# Hand-off views of the finished chip, written from the final database and read back
+# Hand-off views of the finished chip, written from the final database and read back.
+# The files are named after the chip (stylus or stylus_b8); the top cell and
+# module are stylus in both.
 
 .PHONY: views
 
@@ -7,9 +9,9 @@ VIEWS_CHECK := $(B)/views_check
 VIEW_CORNERS := slow typical fast
 VIEW_MODES := func shift capture bist tap
 
-VIEW_FILES := $(addprefix $(VIEWS)/stylus.,gds v pwr.v lef spef slow.spef fast.spef bsd) \
-  $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/stylus.$(corner).lib) \
-  $(foreach mode,$(VIEW_MODES),$(VIEWS)/stylus.$(mode).sdc) \
+VIEW_FILES := $(addprefix $(VIEWS)/$(CHIP).,gds v pwr.v lef spef slow.spef fast.spef bsd) \
+  $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(CHIP).$(corner).lib) \
+  $(foreach mode,$(VIEW_MODES),$(VIEWS)/$(CHIP).$(mode).sdc) \
   $(VIEWS)/test_pin_map.txt
 
 # Kit models for the netlist check
@@ -24,7 +26,7 @@ $(eval $(call inputs,views,$(SETTINGS) $(MODE_SDC) flow/views.tcl))
 # netlist, Yosys with the kit's cells and supply pins for the LVS netlist,
 # KLayout for the GDS, and OpenROAD for each mode's SDC, which must give the
 # same clocks and path group slacks on the final chip as the mode's source
-# constraints. The BSDL view must equal bsdl/stylus.bsd, which the TAP test reads
+# constraints. The BSDL view must equal the chip's BSDL, which the TAP test reads
 # on the final netlist, and the scan shift simulation checks the final netlist
 # against the test pin map's chain table in this folder.
 views: $(VIEW_FILES)
@@ -34,53 +36,53 @@ views: $(VIEW_FILES)
 	@mkdir -p $(VIEWS_CHECK)
 	VIEWS_STEP=check VIEWS_CELLS=$(VIEWS_CHECK)/cells.v $(OPENROAD) flow/views.tcl 2>&1 \
 	  | tee $(B)/logs/views_check.log
-	iverilog -g2012 -t null -s stylus $(VIEWS)/stylus.v $(VIEW_CELL_MODELS) > $(B)/logs/views_check_netlist.log 2>&1 \
+	iverilog -g2012 -t null -s stylus $(VIEWS)/$(CHIP).v $(VIEW_CELL_MODELS) > $(B)/logs/views_check_netlist.log 2>&1 \
 	  || { tail -20 $(B)/logs/views_check_netlist.log; exit 1; }
-	yosys -q -l $(B)/logs/views_check_pwr.log -p 'read_verilog $(VIEWS_CHECK)/cells.v $(VIEWS)/stylus.pwr.v' \
+	yosys -q -l $(B)/logs/views_check_pwr.log -p 'read_verilog $(VIEWS_CHECK)/cells.v $(VIEWS)/$(CHIP).pwr.v' \
 	  -p 'hierarchy -check -top stylus' \
 	  -p 'select -assert-count 4 stylus/w:VDD stylus/w:VSS stylus/w:IOVDD stylus/w:IOVSS'
-	$(PYTHON_EXE) flow/views_gds.py $(VIEWS)/stylus.gds $(VIEWS)/stylus.lef stylus
+	$(PYTHON_EXE) flow/views_gds.py $(VIEWS)/$(CHIP).gds $(VIEWS)/$(CHIP).lef stylus
 	for mode in $(VIEW_MODES); do \
 	  VIEWS_STEP=sdc_digest VIEWS_SDC=constraints/$$mode.sdc VIEWS_DIGEST=$(VIEWS_CHECK)/$$mode.source.txt \
 	    $(OPENROAD) flow/views.tcl > $(B)/logs/views_check_sdc_$$mode.log 2>&1 & \
-	  VIEWS_STEP=sdc_digest VIEWS_SDC=$(VIEWS)/stylus.$$mode.sdc VIEWS_DIGEST=$(VIEWS_CHECK)/$$mode.view.txt \
+	  VIEWS_STEP=sdc_digest VIEWS_SDC=$(VIEWS)/$(CHIP).$$mode.sdc VIEWS_DIGEST=$(VIEWS_CHECK)/$$mode.view.txt \
 	    $(OPENROAD) flow/views.tcl > $(B)/logs/views_check_sdc_$${mode}_view.log 2>&1 || exit 1; \
 	  wait $$! || { tail -5 $(B)/logs/views_check_sdc_$$mode.log; exit 1; }; \
 	  cmp -s $(VIEWS_CHECK)/$$mode.source.txt $(VIEWS_CHECK)/$$mode.view.txt \
-	    || { echo "views: stylus.$$mode.sdc times the chip unlike constraints/$$mode.sdc"; \
+	    || { echo "views: $(CHIP).$$mode.sdc times the chip unlike constraints/$$mode.sdc"; \
 	         diff $(VIEWS_CHECK)/$$mode.source.txt $(VIEWS_CHECK)/$$mode.view.txt | head -20; exit 1; }; \
-	  echo "views: stylus.$$mode.sdc gives the clocks and slacks of constraints/$$mode.sdc"; \
+	  echo "views: $(CHIP).$$mode.sdc gives the clocks and slacks of constraints/$$mode.sdc"; \
 	done
-	cmp $(VIEWS)/stylus.bsd bsdl/stylus.bsd
+	cmp $(VIEWS)/$(CHIP).bsd $(BSDL)
 	@echo "views: $(words $^) views in $(VIEWS), every one read back"
 
 # Layout as the sign-off judged it, and the boundary scan description
-$(VIEWS)/stylus.gds: $(B)/final.gds
+$(VIEWS)/$(CHIP).gds: $(B)/final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(VIEWS)/stylus.bsd: bsdl/stylus.bsd
+$(VIEWS)/$(CHIP).bsd: $(BSDL)
 	@mkdir -p $(@D)
 	cp $< $@
 
 # Netlists, plain and with supply pins for LVS, and the abstract
-$(VIEWS)/stylus.v $(VIEWS)/stylus.pwr.v &: $(B)/final.odb $(B)/views.inputs
+$(VIEWS)/$(CHIP).v $(VIEWS)/$(CHIP).pwr.v &: $(B)/final.odb $(B)/views.inputs
 	VIEWS_STEP=netlist $(OPENROAD) flow/views.tcl 2>&1 | tee $(B)/logs/views_netlist.log
 
-$(VIEWS)/stylus.lef: $(B)/final.odb $(B)/views.inputs
+$(VIEWS)/$(CHIP).lef: $(B)/final.odb $(B)/views.inputs
 	VIEWS_STEP=abstract $(OPENROAD) flow/views.tcl 2>&1 | tee $(B)/logs/views_abstract.log
 
 # Parasitics at every corner, then the timing model of the functional mode on them
-$(VIEWS)/stylus.spef $(VIEWS)/stylus.slow.spef $(VIEWS)/stylus.fast.spef &: $(B)/final.odb $(B)/views.inputs
+$(VIEWS)/$(CHIP).spef $(VIEWS)/$(CHIP).slow.spef $(VIEWS)/$(CHIP).fast.spef &: $(B)/final.odb $(B)/views.inputs
 	VIEWS_STEP=spef $(OPENROAD) flow/views.tcl 2>&1 | tee $(B)/logs/views_spef.log
 
 # Each corner has a session of its own. With the slow and fast corners in
 # one session, the fast model came out with the slow corner's clock-to-output
 # delays and nominal conditions.
-$(VIEWS)/stylus.%.lib: $(VIEWS)/stylus.spef $(B)/final.odb $(B)/views.inputs
+$(VIEWS)/$(CHIP).%.lib: $(VIEWS)/$(CHIP).spef $(B)/final.odb $(B)/views.inputs
 	VIEWS_STEP=liberty VIEWS_CORNER=$* $(OPENROAD) flow/views.tcl 2>&1 | tee $(B)/logs/views_liberty_$*.log
 
-$(VIEWS)/stylus.%.sdc: $(B)/final.odb $(B)/views.inputs
+$(VIEWS)/$(CHIP).%.sdc: $(B)/final.odb $(B)/views.inputs
 	VIEWS_STEP=sdc VIEWS_MODE=$* $(OPENROAD) flow/views.tcl 2>&1 | tee $(B)/logs/views_sdc_$*.log
 
 # Test pin map from the scan chains, which reads the scan order beside them

@@ -15,7 +15,7 @@ set corner_libs [dict create \
     $sram_dir/lib/${bin_sram}_typ_1p20V_25C.lib \
     $sram_dir/lib/${fifo_sram}_typ_1p20V_25C.lib] \
   fast $fast_libs]
-set corner_spefs [dict create slow $design.slow.spef typical $design.spef fast $design.fast.spef]
+set corner_spefs [dict create slow $chip.slow.spef typical $chip.spef fast $chip.fast.spef]
 
 # Escaped identifier for a pin name that Verilog does not allow as it is
 proc verilog_name {name} {
@@ -42,8 +42,8 @@ switch $step {
         }
       }
     }
-    write_verilog -remove_cells $physical_only $views_dir/$design.v
-    write_verilog -include_pwr_gnd -remove_cells $covers $views_dir/$design.pwr.v
+    write_verilog -remove_cells $physical_only $views_dir/$chip.v
+    write_verilog -include_pwr_gnd -remove_cells $covers $views_dir/$chip.pwr.v
   }
 
   abstract {
@@ -51,7 +51,7 @@ switch $step {
     # outside the pins.
     read_kit lef
     read_db $database
-    write_abstract_lef -bloat_occupied_layers $views_dir/$design.lef
+    write_abstract_lef -bloat_occupied_layers $views_dir/$chip.lef
 
     # The supply ports' pins hold the core ring and every strap of the grid
     # (the grid makes its TopMetal1 and TopMetal2 rings pins), besides the
@@ -60,7 +60,7 @@ switch $step {
     # covered by the obstructions, which block every layer whole.
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
-    set handle [open $views_dir/$design.lef]
+    set handle [open $views_dir/$chip.lef]
     set text [read $handle]
     close $handle
     foreach bterm [$block getBTerms] {
@@ -83,11 +83,11 @@ switch $step {
       set port "    PORT\n      LAYER TopMetal2 ;\n[join $rects "\n"]\n    END\n"
       set pattern "(  PIN $name\n(?:    (?:DIRECTION|USE|SHAPE)\[^\n\]*\n)*)(?:    PORT\n.*?    END\n)+(  END $name\n)"
       if {[regsub $pattern $text "\\1$port\\2" text] != 1} {
-        error "views: no pin $name in $design.lef"
+        error "views: no pin $name in $chip.lef"
       }
-      puts "views: $design.lef pin $name, [llength $rects] bond pads"
+      puts "views: $chip.lef pin $name, [llength $rects] bond pads"
     }
-    set handle [open $views_dir/$design.lef w]
+    set handle [open $views_dir/$chip.lef w]
     puts -nonewline $handle $text
     close $handle
   }
@@ -96,7 +96,7 @@ switch $step {
     read_kit {slow fast}
     read_db $database
     set build_dir $views_dir
-    extract_corners $design
+    extract_corners $chip
   }
 
   liberty {
@@ -120,7 +120,7 @@ switch $step {
     # from an input. Its 1 ns edge at the input pins stays in the model: it
     # acts on our own input pads, and the model's input arcs are scalars that
     # cannot take an edge of the consumer's.
-    write_timing_model -library_name ${design}_$corner -cell_name $design $views_dir/$design.$corner.lib
+    write_timing_model -library_name ${chip}_$corner -cell_name $design $views_dir/$chip.$corner.lib
   }
 
   sdc {
@@ -129,7 +129,7 @@ switch $step {
     read_db $database
     set ::clock_tree_built 1
     read_sdc constraints/$mode.sdc
-    write_sdc -no_timestamp $views_dir/$design.$mode.sdc
+    write_sdc -no_timestamp $views_dir/$chip.$mode.sdc
   }
 
   sdc_digest {
@@ -198,17 +198,17 @@ switch $step {
     close $handle
 
     # Abstract
-    read_lef -library $views_dir/$design.lef
+    read_lef -library $views_dir/$chip.lef
     set master [[ord::get_db] findMaster $design]
     if {$master eq "NULL"} {
-      error "views: $design.lef holds no macro $design"
+      error "views: $chip.lef holds no macro $design"
     }
     if {[$master getWidth] != [$die dx] || [$master getHeight] != [$die dy]} {
-      error "views: $design.lef is [$master getWidth] by [$master getHeight], the die [$die dx] by [$die dy]"
+      error "views: $chip.lef is [$master getWidth] by [$master getHeight], the die [$die dx] by [$die dy]"
     }
     set pins [lsort [lmap mterm [$master getMTerms] {$mterm getName}]]
     if {$pins ne $ports} {
-      error "views: the pins of $design.lef are not the chip's ports"
+      error "views: the pins of $chip.lef are not the chip's ports"
     }
     # Each supply pin is the bond pads of its net, each 70 um square on
     # TopMetal2
@@ -228,34 +228,34 @@ switch $step {
           incr shapes
           if {[[$box getTechLayer] getName] ne "TopMetal2" || [$box getDX] != 70 * [$block getDbUnitsPerMicron]
               || [$box getDY] != 70 * [$block getDbUnitsPerMicron]} {
-            error "views: $design.lef pin [$bterm getName] has a shape that is not a bond pad"
+            error "views: $chip.lef pin [$bterm getName] has a shape that is not a bond pad"
           }
         }
       }
       if {$shapes != $pads} {
-        error "views: $design.lef pin [$bterm getName] has $shapes shapes for $pads bond pads"
+        error "views: $chip.lef pin [$bterm getName] has $shapes shapes for $pads bond pads"
       }
     }
-    puts "views: $design.lef, [llength $pins] pins"
+    puts "views: $chip.lef, [llength $pins] pins"
 
     # Timing models
     foreach corner [dict keys $corner_libs] {
-      read_liberty $views_dir/$design.$corner.lib
-      set cell [get_lib_cells -quiet ${design}_$corner/$design]
+      read_liberty $views_dir/$chip.$corner.lib
+      set cell [get_lib_cells -quiet ${chip}_$corner/$design]
       if {$cell eq ""} {
-        error "views: $design.$corner.lib holds no cell $design"
+        error "views: $chip.$corner.lib holds no cell $design"
       }
-      set names [lmap pin [get_lib_pins ${design}_$corner/$design/*] {get_name $pin}]
+      set names [lmap pin [get_lib_pins ${chip}_$corner/$design/*] {get_name $pin}]
       foreach name $signals {
         if {$name ni $names} {
-          error "views: $design.$corner.lib has no pin $name"
+          error "views: $chip.$corner.lib has no pin $name"
         }
       }
       set arcs [llength [$cell timing_arc_sets]]
       if {$arcs == 0} {
-        error "views: $design.$corner.lib has no timing arcs"
+        error "views: $chip.$corner.lib has no timing arcs"
       }
-      puts "views: $design.$corner.lib, $arcs timing arc sets"
+      puts "views: $chip.$corner.lib, $arcs timing arc sets"
     }
 
     # Parasitics

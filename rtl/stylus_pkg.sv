@@ -1,7 +1,13 @@
+// Each chip sets its number of demodulation bins with this define: stylus
+// takes the default of 6, and the eight-bin derivative stylus_b8 gives 8.
+`ifndef STYLUS_NUM_BINS
+`define STYLUS_NUM_BINS 6
+`endif
+
 package stylus_pkg;
 
   // demodulation bins, one accumulator macro each
-  localparam int NUM_BINS = 6;
+  localparam int NUM_BINS = `STYLUS_NUM_BINS;
 
   // panel
   localparam int LINES = 64;
@@ -44,6 +50,9 @@ package stylus_pkg;
   localparam logic [6:0] REG_REPORT_LEVEL  = 7'h3E;
   localparam logic [6:0] REG_REPORT_DATA   = 7'h3F;
 
-  localparam logic [31:0] CHIP_ID = 32'h5354_0001;
+  // Part number in CHIP_ID[31:16]: "ST" for the six-bin chip, and "S" and
+  // the bin count in ASCII for a derivative ("S8" at eight bins)
+  localparam logic [15:0] CHIP_PART = NUM_BINS == 6 ? 16'h5354 : 16'h5330 + 16'(NUM_BINS);
+  localparam logic [31:0] CHIP_ID = {CHIP_PART, 16'h0001};
 
 endpackage

@@ -31,7 +31,7 @@ check-fourstate: $(FINAL_NETLIST)
 # IDCODE, BYPASS, BIST, SAMPLE/PRELOAD and EXTEST through the TAP pins
 check-gate: $(FINAL_NETLIST)
 	@mkdir -p $(CHECK_LOGS)
-	GATE_WORK=$(CHECKS_BUILD)/gate tests/gate/run.sh $(FINAL_NETLIST) bsdl/stylus.bsd 2>&1 | tee $(CHECK_LOGS)/gate.log
+	GATE_WORK=$(CHECKS_BUILD)/gate tests/gate/run.sh $(FINAL_NETLIST) $(BSDL) 2>&1 | tee $(CHECK_LOGS)/gate.log
 
 # Layout measurements
 check-utilization: $(FINAL_DB)
@@ -68,4 +68,4 @@ check-power: $(FINAL_NETLIST) $(FINAL_DB)
 # BSDL pin map against the pad cells of the final layout
 check-bsdl-layout: $(FINAL_DB)
 	@mkdir -p $(CHECK_LOGS)
-	python3 flow/bsdl_pin_map.py --check --odb $(FINAL_DB) 2>&1 | tee $(CHECK_LOGS)/bsdl_pin_map.log
+	python3 flow/bsdl_pin_map.py --check --bsdl $(BSDL) --odb $(FINAL_DB) 2>&1 | tee $(CHECK_LOGS)/bsdl_pin_map.log

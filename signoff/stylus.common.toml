@@ -1,6 +1,6 @@
-# Modes, corners, macros, crossings and exceptions of the stylus chip, which
-# the chip's sign-off and the metal-only ECO's sign-off share
-include = "signoff/stylus.limits.toml"
+# Modes, corners, macros, crossings and exceptions that the stylus chip's
+# sign-off, the metal-only ECO's sign-off and the eight-bin derivative's
+# sign-off share. Each includes it after its own limits file.
 
 # Modes, the main one first
 [[mode]]

@@ -1,5 +1,5 @@
 # Sign-off of the flat stylus chip
-include = "signoff/stylus.common.toml"
+include = ["signoff/stylus.limits.toml", "signoff/stylus.common.toml"]
 design = "design.json"
 
 # A flat chip of 60,000 cells: every tool gets four times its usual time

@@ -1,5 +1,5 @@
 # Sign-off of a metal-only ECO on the finished stylus chip
-include = "signoff/stylus.common.toml"
+include = ["signoff/stylus.limits.toml", "signoff/stylus.common.toml"]
 design = "design.json"
 # The same chip, so the open rows of signoff/pending apply as they stand
 name = "stylus"

@@ -1,0 +1,21 @@
+# Sign-off of the eight-bin derivative stylus_b8: the stylus chip's RTL with
+# STYLUS_NUM_BINS at 8 (ten SRAM macros), on its own outline
+include = ["signoff/stylus_b8.limits.toml", "signoff/stylus.common.toml"]
+design = "designs/stylus_b8.json"
+
+# A flat chip of about 80,000 cells: every tool gets four times its usual time
+patience = 4
+
+[vars]
+build = "build/stylus_b8/flow"
+
+[files]
+# the synthesized netlist with the scan pins held low until the stitch
+synth = "$build/synth_tied.v"
+odb = "$build/final.odb"
+gds = "$build/final.gds"
+
+# A stuck functional address pin that only the functional-port phase of BIST finds
+[[fault]]
+patch = "tests/faults/stuck_address.patch"
+fails = "bench:run/test=bist"
