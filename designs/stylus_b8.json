@@ -78,7 +78,7 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases_b8",
+      "tests/cases/b8",
       "bsdl/stylus.bsd"
     ],
     "plusargs": [
@@ -92,7 +92,7 @@
     ],
     "defines": {
       "STYLUS_NUM_BINS": "8",
-      "STYLUS_CASES": "\"tests/cases_b8\""
+      "STYLUS_CASES": "\"tests/cases/b8\""
     }
   },
   "spec": "doc/specification.rst",

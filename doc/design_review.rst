@@ -456,3 +456,103 @@ clean checkout; r19 is the release.
        balanced on the placement estimate (``flow/cts.tcl``).
      - r19: 24 of 25 crossings removed at the tree stage, registers 1.530
        to 1.904 ns after routing (r17: 1.411 to 2.035)
+
+Review of the eight-bin derivative
+----------------------------------
+
+The derivative's plan (the specification's section on the eight-bin
+derivative) was read with the requirements and the stylus design by a
+reviewer who had not worked on it, who worked each candidate through the RTL
+at eight bins, the flow settings, the sign-off configuration, the test
+documents and the derivative's first runs to detailed placement and of the
+bench. The review found one serious fault and seven minor ones. Clock
+insertion, skew, SRAM input hold and static drop need a routed layout, so
+the review gave only estimates for them, and the runs below measure them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 43
+     - Both chips read IDCODE 0x15354001, so a tester that picks the BSDL by
+       IDCODE takes the stylus chip's, with a 9-bit BIST status register. On
+       stylus_b8 the register has 11 bits, and a 9-bit scan reads done and
+       the bins only: a die whose report FIFO macro fails holds 0x3FF, and
+       the 9-bit scan reads 0x1FF, a pass.
+     - serious
+     - Open. The fix is an IDCODE part number of the derivative's own
+       (0x5338, IDCODE 0x15338001) in the TAP and its BSDL. The TAP test of
+       the bench reads the stylus chip's BSDL by name and compares it and
+       the chip with the bench's IDCODE, and the bench may change only in
+       its case folder, so the derivative keeps the stylus IDCODE until the
+       TAP test can take the chip's BSDL. Meanwhile ``CHIP_ID`` tells the
+       chips apart over SPI (0x53380001), the derivative's BSDL gives the
+       11-bit register, and the test pin map gives its 11-bit scan.
+     - ``make CHIP=stylus_b8 check-gate`` reads the 11-bit status 0x7FF
+       through the TAP pins of the final netlist with the derivative's BSDL
+   * - 44
+     - The plan held 52% within one point, but the placed-design check
+       allowed three points and read 54.7% after placement. One point held
+       only at the floorplan (51.9%), and nothing checked it.
+     - minor
+     - The placed-design check also reads the spare stage's utilization at
+       the floorplan and holds it to one point, on both chips. A spare
+       report edited to 53.1% fails it.
+     - ``make check-floorplan`` (in CI for both chips): 51.9% on stylus_b8,
+       52.2% on stylus
+   * - 45
+     - The derivative's limits hold no outline, so a build on a wrong
+       outline (the stylus die, after a lost chip switch in the settings)
+       would pass its sign-off.
+     - minor
+     - The outline is stated in the specification, and the derivative's
+       configuration holds it with a goal on ``die_area_um2`` of
+       6,917,400 um2 (min = max). The configuration is ours, so the locked
+       limits stay as they are.
+     - the derivative's sign-off runs (goal ``die_area_um2``)
+   * - 46
+     - The eight-bin cases were the stylus cases with eight floors. Bins 6
+       and 7 moved the threshold in one window of 24, and no report changed,
+       so a chip whose noise-floor minimum stopped at bin 5 passed every
+       case.
+     - minor
+     - The eight-bin approach case puts tones on bins 2 to 6 and lowers
+       ``THRESH_MIN``, so the threshold follows the floor of bin 7. A
+       minimum that stops at bin 5 or 6 changes the reports of windows 3
+       to 5.
+     - ``make bench-b8`` (``cases`` run), ``make check-model``, and the
+       derivative's sign-off fault that stops the scan at bin 5
+   * - 47
+     - The scan shift simulations of both chips worked in ``build/scan``,
+       so two ``make signoff`` runs side by side could read each other's
+       files.
+     - minor
+     - ``make scan-sim`` works in each chip's own check folder.
+     - both chips' release runs, side by side
+   * - 48
+     - CI neither placed the derivative nor checked its floorplan, so a
+       wrong column origin in the derivative's settings (the stylus
+       value, which stands in the taller notch) would land unseen.
+     - minor
+     - CI places the derivative and runs its constraint, floorplan and
+       early checks.
+     - ``make ci`` (``place-b8``, ``check-constraints-b8``,
+       ``check-floorplan-b8``, ``early-b8``)
+   * - 49
+     - The derivative's cases lay outside ``tests/cases``, where the
+       project's own test inputs belong.
+     - minor
+     - They are in ``tests/cases/b8``.
+     - ``make check-model``, ``make bench-b8``
+   * - 50
+     - Documents gave the stylus chip's eight SRAMs and 0x1FF without
+       naming the chip, next to the derivative's chapter.
+     - minor
+     - The specification's opening, the test, clocking and TAP units, the
+       integration notes and the test pin map name the chip or give both.
+     - a search of the documents for the phrases

@@ -291,7 +291,7 @@ from a clean checkout on fe107ae), which gave the same figures as r11.
        corner)
      - 100.5 mW
      - not run
-   * - BIST on all eight SRAMs
+   * - BIST on all eight SRAMs (ten on stylus_b8)
      - the same comparison
      - 82.5 mW
      - not run

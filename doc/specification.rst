@@ -9,7 +9,8 @@ at several carrier frequencies, keep per-line I/Q sums in SRAM for one window of
 on both axes, and write one report per window into a FIFO that the host reads
 over SPI. The chip is built in IHP SG13G2 as one flat level with a pad ring,
 eight SRAM macros (``NUM_BINS`` is 6) and production test (scan, March BIST,
-IEEE 1149.1 TAP).
+IEEE 1149.1 TAP). Its derivative ``stylus_b8`` has eight bins and ten SRAM
+macros on a taller outline (see the eight-bin derivative below).
 
 Lines 0 to 31 are the X lines and lines 32 to 63 the Y lines. A sweep is 64
 samples, one per line in line order, and ``afe_frame`` marks line 0. A window is
@@ -71,6 +72,8 @@ Units
 .. include:: units/floorplan.rst
 
 .. include:: units/backend.rst
+
+.. include:: units/derivative.rst
 
 .. include:: units/model.rst
 

@@ -317,8 +317,9 @@ read on the rising edge. Every scan shifts bit 0 first.
      - at least 300 TCK cycles with TMS low
      - run complete (30 us at 10 MHz)
    * - 4
-     - TMS 1, 0, 0, shift 9 bits with TMS high on the last, TMS 1, 0
-     - the status, expected 0x1FF
+     - TMS 1, 0, 0, shift 9 bits (11 on stylus_b8) with TMS high on the
+       last, TMS 1, 0
+     - the status, expected 0x1FF (0x7FF on stylus_b8)
    * - 5
      - load another instruction, or reset the TAP
      - the run ends; loading BIST again starts a new run

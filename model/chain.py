@@ -15,8 +15,6 @@ import numpy as np
 
 import solver
 
-ROOT = pathlib.Path(__file__).resolve().parent.parent
-
 LINES = 64
 AXIS_LINES = 32
 SWEEP = 64
@@ -26,6 +24,10 @@ BASE_MAX = (1 << 26) - 1
 CORR_MIN = -(1 << 19)
 CORR_MAX = (1 << 19) - 1
 COUNT_RELEARN = 15
+
+# The RTL takes its bin count from the define STYLUS_NUM_BINS, which is 6
+# unless the chip's design file sets it, and the model must be told the same
+NUM_BINS = 6
 
 # register addresses
 THRESH_MIN = 0x05
@@ -60,13 +62,6 @@ RESET_VALUES = {
     GAIN_HOVER: 0x08004000,
     GAIN_CONTACT: 0x4000C000,
 }
-
-
-def package_bins(path=ROOT / "rtl" / "stylus_pkg.sv"):
-    match = re.search(r"localparam\s+int\s+NUM_BINS\s*=\s*(\d+)\s*;", path.read_text())
-    if not match:
-        raise ValueError(f"NUM_BINS not found in {path}")
-    return int(match.group(1))
 
 
 def default_freq(b):
@@ -137,8 +132,8 @@ def axis_window(corr, peak):
 
 
 class Chain:
-    def __init__(self, num_bins=None):
-        self.num_bins = num_bins or package_bins()
+    def __init__(self, num_bins=NUM_BINS):
+        self.num_bins = num_bins
         self.registers = dict(RESET_VALUES)
         for b in range(self.num_bins):
             self.registers[FREQ_BASE + b] = default_freq(b)
@@ -395,7 +390,7 @@ def read_case(directory):
     return samples, writes, late, skips, cuts
 
 
-def run_case(directory, skips=(), cuts=None, num_bins=None):
+def run_case(directory, skips=(), cuts=None, num_bins=NUM_BINS):
     samples, writes, late, case_skips, case_cuts = read_case(directory)
     chain = Chain(num_bins)
     for address, data in writes:
@@ -407,12 +402,13 @@ def run_case(directory, skips=(), cuts=None, num_bins=None):
 def main():
     parser = argparse.ArgumentParser(description="Run the chain model on a case directory and print its report words.")
     parser.add_argument("case")
+    parser.add_argument("--bins", type=int, default=NUM_BINS, help=f"demodulation bins (default {NUM_BINS})")
     parser.add_argument("--skip", default="", help="comma-separated stream sweeps that afe_rx discards besides the case's")
     parser.add_argument("--cut", default="", help="comma-separated SWEEP:LINES, stream sweeps that the AFE cuts after LINES lines besides the case's")
     args = parser.parse_args()
     skips = [int(s) for s in args.skip.split(",") if s]
     cuts = dict((int(sweep), int(lines)) for sweep, lines in (c.split(":") for c in args.cut.split(",") if c))
-    for result in run_case(args.case, skips, cuts):
+    for result in run_case(args.case, skips, cuts, args.bins):
         print(" ".join(f"{word:08X}" for word in result["report"]))
 
 

@@ -19,3 +19,8 @@ gds = "$build/final.gds"
 [[fault]]
 patch = "tests/faults/stuck_address.patch"
 fails = "bench:run/test=bist"
+
+# A noise-floor minimum that stops at bin 5, which the eight-bin approach case's floor tones show
+[[fault]]
+patch = "tests/faults/floor_scan_bin5.patch"
+fails = "bench:run/test=cases"

@@ -1,4 +1,10 @@
 // Top-level testbench of the stylus position processor, one run per +test=NAME
+
+// Case folder of the chip under test, set by its design file
+`ifndef STYLUS_CASES
+`define STYLUS_CASES "tests/cases"
+`endif
+
 module stylus_tb;
 
   timeunit 1ns;
@@ -17,6 +23,7 @@ module stylus_tb;
   localparam int REGS_MAX = 1024;
   localparam int IRQ_MAX = 4096;
   localparam int ERRORS_MAX = 30;
+  localparam string CASE_FOLDER = `STYLUS_CASES;
 
   localparam int IRQ_REPORT = 0;
   localparam int IRQ_ABORT = 1;
@@ -375,12 +382,12 @@ module stylus_tb;
     logic [31:0] reports_read [0:EXPECT_MAX-1];
     logic [31:0] noise_read [0:NOISE_MAX-1];
 
-    u_afe.load({"tests/cases/", name, "/afe.hex"}, first_word, stream_words);
+    u_afe.load({CASE_FOLDER, "/", name, "/afe.hex"}, first_word, stream_words);
     check(stream_words > 0 && stream_words % SWEEP_WORDS == 0, $sformatf("case %s: afe.hex holds %0d words before its sentinel", name, stream_words));
 
     for (int i = 0; i < REGS_MAX; i++)
       regs_list[i] = '0;
-    $readmemh({"tests/cases/", name, "/regs.hex"}, regs_list);
+    $readmemh({CASE_FOLDER, "/", name, "/regs.hex"}, regs_list);
     regs_count = -1;
     for (int i = 0; i < REGS_MAX && regs_count < 0; i++)
       if (regs_list[i] == 40'hFF_FFFF_FFFF)
@@ -389,7 +396,7 @@ module stylus_tb;
 
     for (int i = 0; i < EVENTS_MAX; i++)
       event_list[i] = '0;
-    $readmemh({"tests/cases/", name, "/events.hex"}, event_list);
+    $readmemh({CASE_FOLDER, "/", name, "/events.hex"}, event_list);
     event_count = -1;
     for (int i = 0; i < EVENTS_MAX && event_count < 0; i++)
       if (event_list[i] == '1)
@@ -403,7 +410,7 @@ module stylus_tb;
 
     for (int i = 0; i < EXPECT_MAX; i++)
       reports_read[i] = '0;
-    $readmemh({"tests/cases/", name, "/reports.hex"}, reports_read);
+    $readmemh({CASE_FOLDER, "/", name, "/reports.hex"}, reports_read);
     count = -1;
     for (int i = 0; i < EXPECT_MAX && count < 0; i++)
       if (reports_read[i] == 32'hFFFF_FFFF)
@@ -414,7 +421,7 @@ module stylus_tb;
 
     for (int i = 0; i < NOISE_MAX; i++)
       noise_read[i] = '0;
-    $readmemh({"tests/cases/", name, "/noise.hex"}, noise_read);
+    $readmemh({CASE_FOLDER, "/", name, "/noise.hex"}, noise_read);
     floors = -1;
     for (int i = 0; i < NOISE_MAX && floors < 0; i++)
       if (noise_read[i] == 32'hFFFF_FFFF)

@@ -67,7 +67,10 @@ Four-state simulation
 
 ``tests/fourstate/fourstate_tb.sv`` runs in Icarus on the RTL and on the final
 netlist, with the kit's SRAM models (``FUNCTIONAL``), pad models and cell
-models. It drives every input to a known level, pulls the GPIO lines low as
+models. ``tests/fourstate/run.sh`` reads the RTL files and the defines from the
+design file in ``DESIGN_JSON`` (``design.json`` by default, the chip's own
+design file under ``make``), so the derivative's RTL is simulated at eight
+bins. It drives every input to a known level, pulls the GPIO lines low as
 the board does, pulls ``rst_n`` and ``trst_n`` low with an edge, releases
 them about 200 ns later and then runs 1,000 ``core_clk`` cycles. The clocks start
 only once the resets are low. On every falling edge of ``core_clk`` it reads

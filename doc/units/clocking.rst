@@ -15,7 +15,7 @@ divided by 8.
    * - ``core_clk``
      - pad ``core_clk``, east
      - 7.5 ns, 40 ns in shift
-     - every core register, all eight SRAMs, the read side of the AFE FIFO
+     - every core register, all ``NUM_BINS`` + 2 SRAMs, the read side of the AFE FIFO
    * - ``afe_clk``
      - pad ``afe_clk``, west
      - 15 ns, 40 ns in shift

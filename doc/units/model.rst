@@ -20,9 +20,12 @@ write the testbench's cases.
    * - ``model/solver.py``
      - fits, CORDIC, Kalman filters and report words (solver section)
    * - ``model/make_cases.py``
-     - writes ``tests/cases``
+     - writes ``tests/cases`` (six bins) and ``tests/cases/b8`` (eight bins)
    * - ``model/check_model.py``
-     - regenerates the cases and compares them with ``tests/cases``
+     - regenerates the cases of both bin counts and compares them with the
+       committed folders
+   * - ``model/floor_bins.py``
+     - runs a case with the threshold's floor minimum cut short
    * - ``model/accuracy.py``, ``model/approach.py``
      - the accuracy and slow-approach runs below
 
@@ -110,6 +113,15 @@ The chain model works a window at a time with numpy, and one object keeps
 what crosses windows: NCO phases, frequency words, baselines and counts, noise
 floors, ``pen_prev`` and the solver's filters.
 
+The number of bins is an argument of ``Chain`` (and ``--bins`` of
+``model/chain.py``). Its default of 6 is the default of the define
+``STYLUS_NUM_BINS`` in the RTL package, so a chip whose design file sets the
+define must be modelled with the same count. The count sets how many bins
+are demodulated and how many noise floors are kept. The threshold takes the
+lowest floor of bins 2 and up, so more bins can lower it and change the
+reports. The eight-bin approach case is built so that they do (see the test
+cases below).
+
 .. list-table::
    :header-rows: 1
 
@@ -180,8 +192,16 @@ Test cases
 ~~~~~~~~~~
 
 ``python3 model/make_cases.py`` writes one directory per case under
-``tests/cases``. Every ``.hex`` file starts with a comment line that
-``$readmemh`` skips and ends with a sentinel of all ones.
+``tests/cases`` for the stylus chip at six bins, and the same cases at eight
+bins under ``tests/cases/b8`` for the derivative ``stylus_b8``. The testbench
+reads the folder that the define ``STYLUS_CASES`` names. ``--bins 8`` writes
+only the eight-bin folder, and ``--bins N --out FOLDER`` writes the cases at
+any count from 6 to 10 into a folder of our choice. Every ``.hex`` file starts
+with a comment line that ``$readmemh`` skips and ends with a sentinel of all
+ones. The comment line and the last line of ``case.txt`` give the command that
+wrote the file, which carries ``--bins 8`` for the eight-bin folder, and
+``case.txt`` there also states the bin count. The six-bin files name the
+command without ``--bins``, as they always have.
 
 .. list-table::
    :header-rows: 1
@@ -198,7 +218,8 @@ Test cases
      - expected report words, 8 per window in order, 8 hex digits, sentinel
        ``FFFFFFFF``
    * - ``noise.hex``
-     - expected ``NOISE_FLOOR`` values, ``NUM_BINS`` words per window
+     - expected ``NOISE_FLOOR`` values, one word per bin and window (6 in
+       ``tests/cases``, 8 in ``tests/cases/b8``)
    * - ``events.hex``
      - what the testbench does during the stream: register writes, skipped
        sweeps and sweeps held by EXTEST, each at its stream sweep (format in
@@ -237,11 +258,64 @@ gives a report.
        of bins 3 and 5, and a window aborted just after line 0 of its last
        sweep, followed by window 9
 
+The eight-bin cases are the same cases, except for ``approach``. Without
+tones the floors of the noise bins lie within about 15 counts of each other,
+so bins 6 and 7 decide the threshold only by chance, and a chip whose
+minimum left them out would give the same reports. The eight-bin approach
+case therefore adds tones of 1.8 counts at the frequencies of bins 2 to 5 and
+of 0.9 counts at that of bin 6 to every line, and leaves bin 7 quiet. The
+floors are then 111 to 138 counts in bins 2 to 5, 70 to 79 in bin 6 and 35 to
+47 in bin 7. With ``THRESH_MUL`` at 0xA0 (10) and ``THRESH_MIN`` at 0x100 the
+threshold follows the floor of bin 7. ``python3 model/floor_bins.py
+tests/cases/b8/approach`` runs the case again with the minimum taken over
+fewer bins:
+
+.. list-table:: Eight-bin approach case, threshold and electrodes found by minimum
+   :header-rows: 1
+
+   * - window
+     - tip peak X / Y
+     - bins 2 to 7
+     - bins 2 to 6
+     - bins 2 to 5
+   * - 1
+     - 292 / 275
+     - 360, none
+     - 790, none
+     - 1,220, none
+   * - 2
+     - 348 / 353
+     - 470, none
+     - 770, none
+     - 1,240, none
+   * - 3
+     - 541 / 535
+     - 410, tip
+     - 750, none
+     - 1,210, none
+   * - 4
+     - 868 / 934
+     - 350, tip and ring
+     - 780, tip
+     - 1,110, none
+   * - 5
+     - 1,433 / 1,390
+     - 380, tip and ring
+     - 700, tip and ring
+     - 1,270, tip
+
+The reports of windows 3 to 5 differ with either short minimum, and the
+bench's ``cases`` run compares them bit for bit. A minimum that stops at bin
+5 is one of the derivative's sign-off faults.
+
 ``python3 model/check_model.py`` writes the cases again into
-``build/model/cases`` and compares every file byte for byte with
-``tests/cases``. It prints one line per case and a closing count, and exits
-with 1 on a difference, a missing or extra file, or a generator that fails or
-runs past 900 s. The cases were written with Python 3.11 and numpy 2.4. numpy
+``build/model/bins6`` and ``build/model/bins8``, and compares every file byte
+for byte with ``tests/cases`` and ``tests/cases/b8``. The six-bin comparison
+leaves the ``b8`` folder out. At eight bins it also runs the approach case
+with the floor minimum stopped at bin 5 and fails if no report changes. It
+prints one line per case and a closing count, and exits with 1 on a
+difference, a missing or extra file, or a generator that fails or runs past
+900 s. The cases were written with Python 3.11 and numpy 2.4. numpy
 does not promise that its random generators keep their streams across
 releases, so a new numpy can show up here as a difference in ``afe.hex``
 without any fault in the model.

@@ -76,7 +76,7 @@ Capture-DR takes ``bist_done`` through a 2-flop synchronizer on TCK. The pass
 bits are taken only when that synchronized done is 1 and read as zeros
 otherwise. A run is started by loading BIST and is read by staying in
 Run-Test/Idle for at least 300 TCK cycles and then scanning out the status.
-With six bins a clean run reads 0x1FF. Loading another instruction or
+With six bins a clean run reads 0x1FF, and with eight (stylus_b8) 0x7FF. Loading another instruction or
 ``trst_n`` aborts a run, and the next BIST instruction starts a new one.
 
 Boundary register

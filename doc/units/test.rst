@@ -2,7 +2,7 @@ Test
 ----
 
 Production test has three parts. Six scan chains cover the core's registers,
-a March BIST in ``bist_ctrl`` tests all eight SRAM macros and their functional
+a March BIST in ``bist_ctrl`` tests all ``NUM_BINS`` + 2 SRAM macros (eight on the stylus chip, ten on stylus_b8) and their functional
 ports, and an IEEE 1149.1 TAP with a boundary register covers the pads. The
 TAP, the TDO pad and the boundary register sit in ``stylus``. ``bist_ctrl``
 sits in ``stylus_core`` and every SRAM wrapper carries its own BIST collar.

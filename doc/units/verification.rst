@@ -7,8 +7,9 @@ from this specification and the interface document. It holds the chip once as
 and the JTAG tester around it. Each run is selected by ``+test=NAME``, prints
 ``BENCH PASS`` as its last line when every check passed, and stops with
 ``BENCH FAIL`` on its watchdog or after 30 errors. The runs read the model's
-case files in ``tests/cases`` and the BSDL in ``bsdl/stylus.bsd``, and write
-no file.
+case files and the BSDL in ``bsdl/stylus.bsd``, and write no file. The case
+folder is the define ``STYLUS_CASES``, which is ``tests/cases`` unless the
+design file's bench sets it (``tests/cases/b8`` for the eight-bin derivative).
 
 .. list-table::
    :header-rows: 1
@@ -252,7 +253,8 @@ Runs
        on is read while the next one is written, with the SCK edge that pops
        a word placed 16, 13, 10 and 7 cycles before the next report's
        interrupt, so the fetch of the head word meets the report writer.
-     - 3, 19
+       At eight bins the case's threshold follows the floor of bin 7.
+     - 3, 19, 46
    * - ``spi``
      - Reset value of every register, RW read-back of two patterns, writes
        to read-only registers, frames cut after 20 and 39 bits, GPIO

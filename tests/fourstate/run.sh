@@ -4,7 +4,8 @@ set -euo pipefail
 cd "$(dirname "$0")/../.."
 
 netlist=${1:-}
-work=${FOURSTATE_WORK:-build/scripts/fourstate}
+design_json=${DESIGN_JSON:-design.json}
+work=${FOURSTATE_WORK:-${CHECKS_BUILD:-build/scripts}/fourstate}
 cycles=${FOURSTATE_CYCLES:-1000}
 
 fail() {
@@ -28,15 +29,29 @@ for file in "${models[@]}"; do
   [[ -f $file ]] || fail "no $file"
 done
 
+[[ -f $design_json ]] || fail "no $design_json"
+
+# Defines of the design file, a table or a list of NAME=VALUE
+define_words=$(python3 -c '
+import json, sys
+defines = json.load(open(sys.argv[1])).get("defines") or {}
+words = [f"{name}={value}" for name, value in defines.items()] if isinstance(defines, dict) else defines
+print("\n".join(f"-D{word}" for word in words))
+' "$design_json") || fail "cannot read the defines of $design_json"
+defines=()
+if [[ -n $define_words ]]; then
+  mapfile -t defines <<< "$define_words"
+fi
+
 if [[ -z $netlist ]]; then
   name=rtl
-  mapfile -t design < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
+  mapfile -t design < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$design_json")
 else
   [[ -f $netlist ]] || fail "no $netlist"
   name=$(basename "$netlist" .v)
   design=("$netlist")
 fi
-(( ${#design[@]} > 0 )) || fail "design.json lists no RTL"
+(( ${#design[@]} > 0 )) || fail "$design_json lists no RTL"
 for file in "${design[@]}"; do
   [[ -f $file ]] || fail "no $file"
 done
@@ -46,7 +61,7 @@ mkdir -p "$work/$name"
 cells=$work/sg13g2_stdcell_q.v
 tests/gate/cell_models.sh "$cells" > "$work/models.log" 2>&1 || fail "no cell models ($(cat "$work/models.log"))"
 
-iverilog -g2012 -DFUNCTIONAL -s fourstate_tb -o "$work/$name/sim.vvp" \
+iverilog -g2012 -DFUNCTIONAL "${defines[@]}" -s fourstate_tb -o "$work/$name/sim.vvp" \
   tests/fourstate/fourstate_tb.sv "${design[@]}" "$cells" "${models[@]}" \
   > "$work/$name/build.log" 2>&1 || fail "the bench did not build on $name (see $work/$name/build.log)"
 

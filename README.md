@@ -287,6 +287,7 @@ edge of the mode stays in every arc from an input.
 | `tb/` | the self-checking top-level testbench |
 | `model/` | the reference model, the panel and pen model and the case generator |
 | `tests/cases/` | generated stimulus and expected reports |
+| `tests/cases/b8/` | the cases at eight bins, for the derivative `stylus_b8` |
 | `constraints/` | one SDC per mode (func, shift, capture, bist, tap) |
 | `flow/` | Yosys and OpenROAD scripts, one per stage |
 | `signoff/` | the sign-off configuration, the locked limits and the pending list |
