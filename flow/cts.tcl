@@ -353,9 +353,9 @@ set late_tolerance 0.03
 set early_tolerance 0.25
 
 # A dummy load from the tree builder has no clock output, and counts at its
-# input
+# input, as does an SRAM at its clock pin
 proc output_arrival {inst} {
-  foreach pin {X GCLK A CLK} {
+  foreach pin {X GCLK A CLK A_CLK} {
     if {[$inst findITerm $pin] ne "NULL"} {
       return [arrival $inst $pin]
     }
@@ -506,6 +506,9 @@ foreach crossing $left_over {
   set best {}
   set best_late $late_tolerance
   foreach inst [list $buffer $load_inst] {
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
     lassign [$inst getLocation] x y
     set width [[$inst getMaster] getWidth]
     foreach new_x [list [expr {$macro_left - $halo - $width}] [expr {$macro_right + $halo}]] {
@@ -655,6 +658,26 @@ repair_design
 foreach constant $constants {
   eval $constant
 }
+
+# Fanout buffers
+# Every fanout buffer on a timed net is sized to the resizer's target slew,
+# since repair_design builds its fanout trees from sg13g2_buf_1 and sizes a
+# driver only where its slew breaks the limit. In r19 that left buf_1 on 60
+# to 85 fF in the gate copies' enable trees, 0.55 ns a stage and three stages
+# in the chip's worst path. Buffers on nets that are constant in this mode
+# (the scan enable and the test controls) keep their size.
+set timed_fanout {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[regexp {(^|/)fanout[0-9]+$} $name] && [get_property [get_pins $name/X] slack_max] ne "INF"} {
+    lappend timed_fanout $name
+  }
+}
+foreach name $timed_fanout {
+  rsz::resize_to_target_slew [get_pins $name/X]
+}
+estimate_parasitics -placement
+puts "cts: [llength $timed_fanout] fanout buffers on timed nets sized to the target slew"
 
 # Timing repair. The functional mode also checks every SCD pin, since the
 # kit's scan flops time it whatever SCE holds, so the shift paths get their

@@ -3,8 +3,9 @@
 include = ["signoff/stylus_b8.limits.toml", "signoff/stylus.common.toml"]
 design = "designs/stylus_b8.json"
 
-# A flat chip of about 80,000 cells: every tool gets four times its usual time
-patience = 4
+# A flat chip of about 80,000 cells on a larger die than the stylus chip's:
+# every tool gets six times its usual time
+patience = 6
 
 [vars]
 build = "build/stylus_b8/flow"
@@ -24,3 +25,10 @@ fails = "bench:run/test=bist"
 [[fault]]
 patch = "tests/faults/floor_scan_bin5.patch"
 fails = "bench:run/test=cases"
+
+# Outline of the derivative, as the specification's section on it gives:
+# 2,520 x 2,745 um, which gives 52% over the L at the floorplan
+[[goal]]
+figure = "die_area_um2"
+min = 6917400
+max = 6917400

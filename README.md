@@ -203,6 +203,21 @@ on the placed database. Other targets:
 
 `build/` holds every result and is never committed.
 
+### The eight-bin derivative
+
+`CHIP=stylus_b8` on any target above builds the derivative `stylus_b8`
+(eight bins, ten SRAM macros, its own outline) in `build/stylus_b8/`, with
+its design file `designs/stylus_b8.json`, its sign-off configuration
+`signoff/stylus_b8.toml`, its BSDL `bsdl/stylus_b8.bsd` and its cases in
+`tests/cases/b8`. Without it, every target builds the stylus chip as before.
+The two chips can build side by side in one checkout, and `make ci` runs the
+derivative's BSDL, bench, placement and placed-design checks after the
+stylus chip's (`check-bsdl-b8`, `bench-b8`, `place-b8`,
+`check-constraints-b8`, `check-floorplan-b8`, `early-b8`; any target with
+`-b8` appended runs for the derivative).
+
+    make CHIP=stylus_b8 signoff      # the derivative from a clean checkout to its sign-off
+
 ## Spare cells and metal-only changes
 
 Seventy clusters of spare cells are spread over the L-shaped core: 65 on a
