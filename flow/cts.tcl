@@ -626,9 +626,68 @@ for {set pass 1} {$pass <= 4} {incr pass} {
   }
   estimate_parasitics -placement
 }
+
+# Early leaves
+# A leaf driver that clocks registers alone, all of them at least twice the
+# branch step before the latest, gets a buf_1 ahead of its input, about
+# 0.1 ns, in up to four passes. These are leaves that the tree builder or
+# the SRAM crossings hung on a higher net. On the derivative's first tree,
+# nine such leaves with 16 registers set the spread at 0.42 ns, and no branch
+# above them qualified.
+set leaf_goal [expr {2 * $balance_goal}]
+set leaf_buffers 0
+for {set pass 1} {$pass <= 4} {incr pass} {
+  set latencies [core_clk_latencies]
+  set latest [tcl::mathfunc::max {*}[dict values $latencies]]
+  set leaf_latest {}
+  set register_pins {}
+  dict for {name latency} $latencies {
+    set register_pin [sta::sta_to_db_pin [get_pins $name]]
+    dict set register_pins $register_pin 1
+    set driver [[$register_pin getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set inst [$driver getInst]
+    if {![dict exists $leaf_latest $inst] || $latency > [dict get $leaf_latest $inst]} {
+      dict set leaf_latest $inst $latency
+    }
+  }
+  set early {}
+  dict for {inst latency} $leaf_latest {
+    set output [clock_output $inst]
+    if {$latency + $leaf_goal > $latest || [input_of $inst] eq "NULL" || $output eq "NULL"} {
+      continue
+    }
+    set registers_only 1
+    foreach load [tree_loads [$output getNet]] {
+      if {![dict exists $register_pins $load]} {
+        set registers_only 0
+      }
+    }
+    if {$registers_only} {
+      lappend early $inst
+    }
+  }
+  if {$early eq {}} {
+    break
+  }
+  foreach inst $early {
+    set input [input_of $inst]
+    lassign [$inst getLocation] x y
+    incr leaf_buffers
+    insert_buffer -buffer_cell sg13g2_buf_1 \
+      -load_pins [list [get_pins [$inst getName]/[[$input getMTerm] getName]]] \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name clkbalance_leaf_$leaf_buffers -net_name clkbalancenet
+    [$input getNet] setSigType CLOCK
+  }
+  estimate_parasitics -placement
+}
+
 set values [dict values [core_clk_latencies]]
-puts [format "cts: core_clk registers %.3f to %.3f ns at the slow corner after %d balance buffers" \
-  [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $balance_buffers]
+puts [format "cts: core_clk registers %.3f to %.3f ns at the slow corner after %d balance buffers and %d early-leaf buffers" \
+  [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $balance_buffers $leaf_buffers]
 estimate_parasitics -placement
 detailed_placement
 
