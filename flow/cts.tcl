@@ -469,6 +469,23 @@ proc detours_at {inst} {
   return $extra
 }
 
+# A buffer that clocks an SRAM stays beside it. On the derivative's first
+# release run one was moved 490 um away past another SRAM's end, and the
+# baseline and bin 3 SRAMs came 0.7 ns late with a clock slew of 0.97 ns
+# after global routing, which the placement estimate had not shown.
+proc clocks_macro {inst} {
+  set output [clock_output $inst]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+    return 0
+  }
+  foreach load [tree_loads [$output getNet]] {
+    if {[[[$load getInst] getMaster] isBlock]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set relocated 0
 foreach crossing $left_over {
   lassign $crossing buffer load extra
@@ -506,7 +523,7 @@ foreach crossing $left_over {
   set best {}
   set best_late $late_tolerance
   foreach inst [list $buffer $load_inst] {
-    if {[[$inst getMaster] isBlock]} {
+    if {[[$inst getMaster] isBlock] || [clocks_macro $inst]} {
       continue
     }
     lassign [$inst getLocation] x y
