@@ -126,3 +126,107 @@ proc delay_branch {db_net cell name net_name} {
   [[sta::sta_to_db_pin [lindex $loads 0]] getNet] setSigType CLOCK
   return 1
 }
+
+# Branch balance
+# Each pass delays every topmost core_clk net of the tree builder's whose
+# registers all arrive at least the goal before the latest by one buffer ahead
+# of its loads, a step of about that size. The leaf drivers' nets are left
+# out: on r17's placement, balancing them too took 1,738 buffers for 0.13 ns
+# of skew, and the tree's nets alone 43 buffers for 0.29 ns. No register is
+# aimed later than the ceiling, so that a few late registers do not pull the
+# whole tree after them: on r21's global routes, a latest register 0.7 ns
+# late behind a moved SRAM buffer led four passes to delay every branch, and
+# the earliest register went from 1.633 to 2.139 ns. The caller's scripts
+# open and close each pass's edits (incremental routing) and bring the
+# parasitics up to date.
+proc balance_branches {goal ceiling passes before after label} {
+  set count 0
+  for {set pass 1} {$pass <= $passes} {incr pass} {
+    set latencies [core_clk_latencies]
+    set values [dict values $latencies]
+    set latest [expr {min([tcl::mathfunc::max {*}$values], $ceiling)}]
+    puts [format "%s: core_clk registers %.3f to %.3f ns at the slow corner before balance pass %d" \
+      $label [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $pass]
+    set parent [clock_parents [dict keys $latencies]]
+    set branches {}
+    foreach net [early_branches [clock_spans $latencies $parent] $parent [expr {$latest - $goal}] $latest $goal] {
+      if {[string match clkbuf_* [[[$net getFirstOutput] getInst] getName]]} {
+        lappend branches $net
+      }
+    }
+    if {$branches eq {}} {
+      break
+    }
+    uplevel #0 $before
+    foreach net $branches {
+      if {[delay_branch $net sg13g2_buf_8 clkbalance_[incr ::balance_names] clkbalancenet]} {
+        incr count
+      }
+    }
+    uplevel #0 $after
+  }
+  return $count
+}
+
+# Early leaves
+# A leaf driver that clocks registers alone, all of them at least the goal
+# before the latest (or the ceiling), gets a buf_1 ahead of its input, about 0.1 ns, in up to
+# the given passes. These are leaves that the tree builder or the SRAM
+# crossings hung on a higher net. On the derivative's first tree, nine such
+# leaves with 16 registers set the spread at 0.42 ns, and no branch above
+# them qualified.
+proc balance_leaves {goal ceiling passes before after} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set count 0
+  for {set pass 1} {$pass <= $passes} {incr pass} {
+    set latencies [core_clk_latencies]
+    set latest [expr {min([tcl::mathfunc::max {*}[dict values $latencies]], $ceiling)}]
+    set leaf_latest {}
+    set register_pins {}
+    dict for {name latency} $latencies {
+      set register_pin [sta::sta_to_db_pin [get_pins $name]]
+      dict set register_pins $register_pin 1
+      set driver [[$register_pin getNet] getFirstOutput]
+      if {$driver eq "NULL"} {
+        continue
+      }
+      set inst [$driver getInst]
+      if {![dict exists $leaf_latest $inst] || $latency > [dict get $leaf_latest $inst]} {
+        dict set leaf_latest $inst $latency
+      }
+    }
+    set early {}
+    dict for {inst latency} $leaf_latest {
+      set input [lindex [lsearch -all -inline -not [lmap pin {A CLK} {$inst findITerm $pin}] NULL] 0]
+      set output [lindex [lsearch -all -inline -not [lmap pin {X GCLK} {$inst findITerm $pin}] NULL] 0]
+      if {$latency + $goal > $latest || $input eq "" || $output eq "" || [$output getNet] eq "NULL"} {
+        continue
+      }
+      set registers_only 1
+      foreach load [[$output getNet] getITerms] {
+        if {[$load isInputSignal] && ![dict exists $register_pins $load]} {
+          set registers_only 0
+        }
+      }
+      if {$registers_only} {
+        lappend early [list $inst $input]
+      }
+    }
+    if {$early eq {}} {
+      break
+    }
+    uplevel #0 $before
+    foreach entry $early {
+      lassign $entry inst input
+      lassign [$inst getLocation] x y
+      incr count
+      insert_buffer -buffer_cell sg13g2_buf_1 \
+        -load_pins [list [get_pins [$inst getName]/[[$input getMTerm] getName]]] \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name clkbalance_leaf_[incr ::balance_names] -net_name clkbalancenet
+      [$input getNet] setSigType CLOCK
+    }
+    uplevel #0 $after
+  }
+  return $count
+}

@@ -346,9 +346,10 @@ dict for {clock root} $root_nets {
 # read at the outputs of the moved load and of the new driver's other loads,
 # since a long new wire also slows the moved buffer by its slew. None of them
 # may end up more than 30 ps later than before; an early load is put right
-# by the branch balance below. In a first try of this step, moves across
-# levels spread the leaf drivers' arrivals from 0.23 to 0.63 ns, and in a
-# second, one buffer on a 1.25 mm wire put a quarter of the tree 0.1 ns late.
+# by the branch balance after global routing. In a first try of this step,
+# moves across levels spread the leaf drivers' arrivals from 0.23 to 0.63 ns,
+# and in a second, one buffer on a 1.25 mm wire put a quarter of the tree
+# 0.1 ns late.
 set late_tolerance 0.03
 set early_tolerance 0.25
 
@@ -606,105 +607,8 @@ foreach net [$block getNets] {
 }
 puts "cts: $splits buffers under crowded clock nets"
 
-# Branch balance
-# Where no branch went round an SRAM, the placement estimate of a leaf
-# driver's arrival in r17 was within 30 ps of the routed one, so the tree is
-# balanced on that estimate here, as the ECO balances the routed chip. Each
-# pass delays every topmost core_clk net of the tree builder's whose
-# registers all arrive at least 0.12 ns before the latest by one buffer ahead
-# of its loads, a step of about that size. The leaf drivers' nets are left
-# out: on r17's placement, balancing them too took 1,738 buffers for 0.13 ns
-# of skew, and the tree's nets alone 43 buffers for 0.29 ns.
-source flow/clock_balance.tcl
-set balance_goal 0.12
-set balance_buffers 0
-estimate_parasitics -placement
-for {set pass 1} {$pass <= 4} {incr pass} {
-  set latencies [core_clk_latencies]
-  set values [dict values $latencies]
-  set latest [tcl::mathfunc::max {*}$values]
-  set floor [expr {$latest - $balance_goal}]
-  puts [format "cts: core_clk registers %.3f to %.3f ns at the slow corner before balance pass %d" \
-    [tcl::mathfunc::min {*}$values] $latest $pass]
-  set parent [clock_parents [dict keys $latencies]]
-  set branches {}
-  foreach net [early_branches [clock_spans $latencies $parent] $parent $floor $latest $balance_goal] {
-    if {[string match clkbuf_* [[[$net getFirstOutput] getInst] getName]]} {
-      lappend branches $net
-    }
-  }
-  if {$branches eq {}} {
-    break
-  }
-  foreach net $branches {
-    if {[delay_branch $net sg13g2_buf_8 clkbalance_[expr {$balance_buffers + 1}] clkbalancenet]} {
-      incr balance_buffers
-    }
-  }
-  estimate_parasitics -placement
-}
-
-# Early leaves
-# A leaf driver that clocks registers alone, all of them at least twice the
-# branch step before the latest, gets a buf_1 ahead of its input, about
-# 0.1 ns, in up to four passes. These are leaves that the tree builder or
-# the SRAM crossings hung on a higher net. On the derivative's first tree,
-# nine such leaves with 16 registers set the spread at 0.42 ns, and no branch
-# above them qualified.
-set leaf_goal [expr {2 * $balance_goal}]
-set leaf_buffers 0
-for {set pass 1} {$pass <= 4} {incr pass} {
-  set latencies [core_clk_latencies]
-  set latest [tcl::mathfunc::max {*}[dict values $latencies]]
-  set leaf_latest {}
-  set register_pins {}
-  dict for {name latency} $latencies {
-    set register_pin [sta::sta_to_db_pin [get_pins $name]]
-    dict set register_pins $register_pin 1
-    set driver [[$register_pin getNet] getFirstOutput]
-    if {$driver eq "NULL"} {
-      continue
-    }
-    set inst [$driver getInst]
-    if {![dict exists $leaf_latest $inst] || $latency > [dict get $leaf_latest $inst]} {
-      dict set leaf_latest $inst $latency
-    }
-  }
-  set early {}
-  dict for {inst latency} $leaf_latest {
-    set output [clock_output $inst]
-    if {$latency + $leaf_goal > $latest || [input_of $inst] eq "NULL" || $output eq "NULL"} {
-      continue
-    }
-    set registers_only 1
-    foreach load [tree_loads [$output getNet]] {
-      if {![dict exists $register_pins $load]} {
-        set registers_only 0
-      }
-    }
-    if {$registers_only} {
-      lappend early $inst
-    }
-  }
-  if {$early eq {}} {
-    break
-  }
-  foreach inst $early {
-    set input [input_of $inst]
-    lassign [$inst getLocation] x y
-    incr leaf_buffers
-    insert_buffer -buffer_cell sg13g2_buf_1 \
-      -load_pins [list [get_pins [$inst getName]/[[$input getMTerm] getName]]] \
-      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-      -buffer_name clkbalance_leaf_$leaf_buffers -net_name clkbalancenet
-    [$input getNet] setSigType CLOCK
-  }
-  estimate_parasitics -placement
-}
-
-set values [dict values [core_clk_latencies]]
-puts [format "cts: core_clk registers %.3f to %.3f ns at the slow corner after %d balance buffers and %d early-leaf buffers" \
-  [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $balance_buffers $leaf_buffers]
+# The tree's branches are balanced after global routing (flow/route.tcl),
+# where the routes round the SRAMs are known
 estimate_parasitics -placement
 detailed_placement
 

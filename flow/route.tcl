@@ -68,6 +68,37 @@ if {$step eq "global"} {
     error "route: setup WNS $wns ns after global routing, below $start_limit ns"
   }
 
+  # Clock balance on the global routes
+  # The bin SRAMs are walls that no wire below TopMetal1 crosses upright, and
+  # the tree's longer branches route round them. On the derivative's first
+  # release run (r21) a balance on the placement estimate delayed branches
+  # that global routing then made 0.13 ns later on average and up to 0.27 ns,
+  # so 1,131 registers came after 2.0 ns. Branches and early leaves are
+  # therefore balanced here, and each pass routes its new nets before the
+  # next one reads the arrivals.
+  # insert_buffer stops with a floating-point exception in the legalizer while
+  # the global routes' parasitics are loaded, so each pass inserts on the
+  # placement estimate and reads the arrivals on the routes again after it.
+  source flow/clock_balance.tcl
+  set ::balance_names 0
+  set pass_start {
+    estimate_parasitics -placement
+    global_route -start_incremental
+  }
+  set pass_end {
+    detailed_placement
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+  }
+  # The ceiling is the 2.0 ns insertion target less 0.1 ns for what detailed
+  # routing adds.
+  set ceiling 1.9
+  set branch_buffers [balance_branches 0.12 $ceiling 4 $pass_start $pass_end route]
+  set leaf_buffers [balance_leaves 0.24 $ceiling 4 $pass_start $pass_end]
+  set values [dict values [core_clk_latencies]]
+  puts [format "route: core_clk registers %.3f to %.3f ns at the slow corner after %d balance buffers and %d early-leaf buffers" \
+    [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $branch_buffers $leaf_buffers]
+
   # Repair with the global routes' parasitics
   source flow/data_slew.tcl
   repair_design

@@ -230,14 +230,29 @@ branch that crosses an SRAM in turn:
    out more than 30 ps later than with the detour.
 #. Otherwise the branch stays.
 
-The estimate then holds everywhere, and the tree's nets are balanced on it.
-Each pass delays every topmost net of the tree builder's whose registers all
-arrive 0.12 ns or more before the latest, by a ``buf_8`` (``clkbalance_*``)
-ahead of its loads. The leaf drivers' nets are left to the ECO, because
-balancing them as well took 1,738 buffers on r17's placement. A move across
-levels, tried first, spread the leaf drivers' inputs from 0.23 to 0.63 ns,
-and one buffer on a 1.25 mm wire put a quarter of the tree 0.1 ns late, so
-moves stay within their level and are judged at the outputs.
+A buffer that clocks an SRAM is never moved in the second step. On the
+derivative's r21 one went 490 um from its two SRAMs, which then came 0.7 ns
+late with a clock slew of 0.97 ns after global routing.
+
+A move across levels, tried first, spread the leaf drivers' inputs from 0.23
+to 0.63 ns, and one buffer on a 1.25 mm wire put a quarter of the tree 0.1 ns
+late, so moves stay within their level and are judged at the outputs.
+
+The tree is balanced after global routing (``flow/route.tcl``), on the global
+routes' parasitics, with the SRAM detours in them. Each pass delays every
+topmost net of the tree builder's whose registers all arrive 0.12 ns or more
+before the latest, by a ``buf_8`` (``clkbalance_*``) ahead of its loads, and
+routes the new nets before the next pass. The leaf drivers' nets are left to
+the ECO, because balancing them as well took 1,738 buffers on r17's
+placement, except for leaf drivers that clock registers alone, all of them
+0.24 ns or more before the latest, which get a ``buf_1`` ahead of their
+input. No register is aimed later than 1.9 ns, the insertion target less
+0.1 ns for detailed routing, so that a few late registers do not pull the
+whole tree after them. Releases 1.2 and the derivative's first runs
+balanced on the placement estimate at the tree stage instead. On the
+derivative's taller columns global routing then made the balanced branches
+0.13 ns later on average and up to 0.27 ns (r21), against 0.06 ns
+everywhere on the stylus chip (r22), and 1,131 registers came after 2.0 ns.
 
 Clock nets route on Metal4 and Metal5, whose resistance (0.63 and 0.68
 ohm/um) is a quarter of Metal2's. The estimates before routing take the same
