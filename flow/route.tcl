@@ -73,7 +73,7 @@ if {$step eq "global"} {
   # the tree's longer branches route round them. On the derivative's first
   # release run (r21) a balance on the placement estimate delayed branches
   # that global routing then made 0.13 ns later on average and up to 0.27 ns,
-  # so 1,131 registers came after 2.0 ns. Branches and early leaves are
+  # so 306 registers came after 2.0 ns. Branches and early leaves are
   # therefore balanced here, and each pass routes its new nets before the
   # next one reads the arrivals.
   # insert_buffer stops with a floating-point exception in the legalizer while

@@ -3,7 +3,7 @@ Runs
 
 Each row is one run of the flow on the full chip. Stage is the last stage
 reached. Slack is setup at the slow corner with the func constraints: before
-any clock tree (ideal clocks) for r01 and r02, and from the sign-off's
+any clock tree (ideal clocks) for r01, r02 and r20, and from the sign-off's
 extracted timing for r03, r05, r09, r11, r12, r13, r15, r16, r17 and r19, where hold is the worst over every mode
 and corner.
 Area is standard-cell area without the macros.
@@ -243,6 +243,18 @@ Area is standard-cell area without the macros.
      - 71,540 final
      - 1,085,476
      - 58.7%
+   * - r20
+     - working tree of 931bb0e, CHIP=stylus_b8 (eight bins), then the tree
+       stage in a copy
+     - clock tree (stopped in its repair)
+     - -3.664
+     - -4.377
+     - not run
+     - 0
+     - not run
+     - 78,391 placed
+     - 1,151,930
+     - 54.7%
 
 Records: ``r01_eight_bins.rst``, ``r02_six_bins.rst``,
 ``r03_first_routed.rst``, ``r04_folded_booth.rst``, ``r05_make_signoff.rst``, ``r06_eco_margins.rst``
@@ -253,4 +265,5 @@ the metal-only ECO trial on r13's chip, ``r13_metal_eco_trial.rst``,
 chip, ``r15_metal_eco_trial.rst``, the clock tree's trials and development
 run of 1.2, ``r16_clock_tree.rst``, 1.2's first release run,
 ``r17_release.rst``, and its release run with the three attempts at the
-clock tree, ``r19_release.rst`` (r18 and r19).
+clock tree, ``r19_release.rst`` (r18 and r19). The eight-bin derivative's
+development run is ``r20_derivative_dev.rst``.

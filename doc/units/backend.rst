@@ -252,7 +252,7 @@ whole tree after them. Releases 1.2 and the derivative's first runs
 balanced on the placement estimate at the tree stage instead. On the
 derivative's taller columns global routing then made the balanced branches
 0.13 ns later on average and up to 0.27 ns (r21), against 0.06 ns
-everywhere on the stylus chip (r22), and 1,131 registers came after 2.0 ns.
+everywhere on the stylus chip (r22), and 306 registers came after 2.0 ns.
 
 Clock nets route on Metal4 and Metal5, whose resistance (0.63 and 0.68
 ohm/um) is a quarter of Metal2's. The estimates before routing take the same
