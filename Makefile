@@ -7,8 +7,9 @@ SHELL := /bin/bash
 
 # The chip: stylus (six bins), or the eight-bin derivative with CHIP=stylus_b8,
 # which builds in a folder of its own so that both can run side by side. A
-# build folder given on the command line wins; one in the environment does
-# not, since a make for the other chip exports its own.
+# build folder given on the command line wins. One in the environment counts
+# only when a make for the same chip exported it (the metal-only ECO's checks
+# do), not when it comes from a make for the other chip.
 export CHIP ?= stylus
 ifeq ($(CHIP),stylus)
 export DESIGN_JSON := design.json
@@ -20,12 +21,17 @@ endif
 ifeq ($(wildcard $(DESIGN_JSON)),)
 $(error no design file $(DESIGN_JSON) for CHIP=$(CHIP))
 endif
+ifneq ($(BUILD_CHIP),$(CHIP))
 ifneq ($(origin FLOW_BUILD),command line)
 FLOW_BUILD := $(CHIP_BUILD)/flow
 endif
 ifneq ($(origin CHECKS_BUILD),command line)
 CHECKS_BUILD := $(CHIP_BUILD)/scripts
 endif
+endif
+FLOW_BUILD ?= $(CHIP_BUILD)/flow
+CHECKS_BUILD ?= $(CHIP_BUILD)/scripts
+export BUILD_CHIP := $(CHIP)
 export FLOW_BUILD CHECKS_BUILD
 SIGNOFF_OUT := $(CHIP_BUILD)/signoff
 B := $(FLOW_BUILD)
