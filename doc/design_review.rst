@@ -556,3 +556,126 @@ the review gave only estimates for them, and the runs below measure them.
      - The specification's opening, the test, clocking and TAP units, the
        integration notes and the test pin map name the chip or give both.
      - a search of the documents for the phrases
+
+Targets of the derivative
+-------------------------
+
+Each row is a target of the derivative's release, the case that missed it or
+the reason it needs a measure, and the run that measures it. r21 is the
+derivative's first ``make signoff`` from a clean checkout (1c1bb58), r22 the
+stylus chip's beside it, and r20 and r23 are development runs. The release
+run of the derivative has not been made yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - target and case
+     - severity
+     - fix or state
+     - measured by
+   * - 51
+     - The stylus chip's synthesized netlist stays r19's byte for byte with
+       the bin count as a define.
+     - serious
+     - The define defaults to 6 and the stylus chip sets nothing.
+     - r20 and r22: ``cmp`` of ``synth.v`` and ``synth_tied.v`` with r19's
+   * - 52
+     - Eight full slices with their own macros, and the throughput and
+       report latency at eight bins.
+     - serious
+     - Met: ten macros, 68,753 cells synthesized; 32,767.7 cycles a window
+       and 1,154 cycles of latency, as at six bins, since no step after the
+       window's last sample loops over the bins.
+     - r21's bench (``FIGURE`` lines), ``make check-floorplan``
+   * - 53
+     - The derivative's own IDCODE part number.
+     - serious
+     - Open, see row 43.
+     - none yet
+   * - 54
+     - 52% over the L at the floorplan within one point, the outline held
+       by a goal, every bin's exchange with its mixer short.
+     - serious
+     - Met: 51.9% with the spares; goal ``die_area_um2`` of 6,917,400 um2;
+       mean data net of each bin macro 32 to 71 um (limit 100 um).
+     - r21 (``make check-floorplan``, the sign-off's goals)
+   * - 55
+     - Setup at least +0.30 ns in func, capture, bist and tap at the slow
+       corner, hold at least +0.04 ns in every mode at both corners, SRAM
+       input hold at least 0.10 ns at the fast corner on all ten macros.
+     - serious
+     - Open after attempt 1: setup +0.107 ns (``bist_active_reg`` into the
+       late-clocked baseline SRAM, through a 0.663 ns hold delay cell and a
+       placement fan-out ``buf_1`` on 82 fF) and hold +0.032 ns (0.225 ns of
+       clock skew between bins 0 and 1). Both follow the tree's misses
+       (row 56). SRAM input hold is met: 0.105 ns on the ten macros in
+       func, bist and tap.
+     - r21's sign-off and ``make check-sram-hold``
+   * - 56
+     - ``core_clk`` insertion at most 2.0 ns and skew at most 0.35 ns at the
+       slow corner (own check), at most 20 ECO skew buffers, clock slew
+       within 150 ps. Attempt 1 (r21) read 1.831 to 2.235 ns and 0.404 ns:
+       a buffer that clocks two SRAMs moved 490 um away, and branches
+       balanced on the placement estimate came 0.13 ns later on average
+       once routed.
+     - serious
+     - Open after two attempts. Attempt 2 (24e5d04) keeps SRAM clock
+       buffers in place and balances on the global routes: 1.659 to
+       2.148 ns at global route, with 37 registers of the south-west strip
+       of bins 0 and 1 after 2.0 ns and the baseline SRAM's clock still at
+       0.627 ns of slew. A third attempt needs a faster branch into that
+       strip and a clock buffer for each of the back-to-back SRAMs.
+     - r21 (attempt 1, own check), r23 (attempt 2, global route only)
+   * - 57
+     - r19's worst setup path ran into a gate copy's enable through two
+       ``buf_1`` fan-out buffers on 63 and 84 fF.
+     - serious
+     - Fan-out buffers on timed nets are sized to the target slew after the
+       tree stage's repair_design. On the stylus chip the worst
+       ``core_clk`` path went from +0.511 to +0.753 ns.
+     - r22 (stylus), r21
+   * - 58
+     - IR drop within 1.6% at the heavier of the pen workload and BIST on
+       all ten macros, with power by group.
+     - serious
+     - Met in r21: 1.092% (13.1 mV) at the pen workload's 99.44 mW in the
+       sign-off. Our own check gives the workload 105.588 mW against
+       82.411 mW for BIST on all ten macros, so the workload is the heavier.
+     - r21's sign-off and ``make check-power``
+   * - 59
+     - Six chains within 2%, in on AFE pads and out on output pads, lockups
+       where a chain changes clock, spare flops off the chains; scan shift
+       and the TAP pin tests (BIST on ten macros, IDCODE, BYPASS, SAMPLE,
+       EXTEST) on the final netlist.
+     - serious
+     - Met: 1,377 and 1,378 flops, 0.07% apart, 6 lockup latches; BIST
+       status 0x7FF in 11 bits.
+     - r21 (``make scan-sim``, ``make check-gate``)
+   * - 60
+     - Spare clusters at the stylus chip's share and reach, revision ties,
+       and the metal-only ECO stage on the derivative.
+     - minor
+     - 87 clusters, 1.45% of the cell area (stylus: 1.36%), because eight
+       go beside the taller column's macros to keep the reach; every
+       register within 198 um. The trial passes the frozen check and the
+       trial with a moved cell fails it.
+     - r21 (``make check-floorplan``), the trials on r21's chip
+   * - 61
+     - DRC, LVS and antennas clean with fill and seal ring; all 17 views
+       built and read back.
+     - serious
+     - DRC, LVS, antennas, fill and seal ring passed, and all 17 views were
+       read back. The sign-off failed on four BIST write-data pins of bin
+       5's SRAM at 0.626 ns of slew against 0.595 ns, which no repair of the
+       flow reached.
+     - r21
+   * - 62
+     - ``make signoff`` still signs off the stylus chip as before, and both
+       chips run side by side; CI runs the derivative's design and bench
+       checks.
+     - serious
+     - Met: r22 gave r19's result line and targets beside r21; CI runs the
+       derivative's BSDL, bench, placement and placed-design checks.
+     - r22, CI

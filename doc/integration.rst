@@ -302,6 +302,88 @@ power of the I/O supply into the board loads is not in these figures, and
 ``afe_ctl_clk`` alone takes about C V² f = 10 pF x (3.3 V)² x 16.67 MHz =
 1.8 mW from IOVDD.
 
+The eight-bin derivative
+------------------------
+
+The derivative ``stylus_b8`` has the stylus chip's pads in the same order
+on the same sides, in a die of 2,520 x 2,745 um. The west and east sides
+are 325 um longer, so their pads stand at 110.8 um and 175.4 um, and the
+south and north sides keep 188.0 um and 125.3 um. The core is
+(360, 362.88) to (2,160, 2,381.40) and the notch (1,420, 362.88) to
+(2,160, 1,179.36) in die coordinates, so the notch is 125 um taller than the
+stylus chip's and the two empty pad sites beside it keep their places. The
+bond pad centres below are read from the derivative's abstract view
+(``stylus_b8.lef``) of run r21, and the cells from its netlist view. The pin
+numbers are those of its BSDL (``bsdl/stylus_b8.bsd``).
+
+.. csv-table::
+   :header: pin, side, pad, cell, x, y
+
+   1, west, ``afe_ctl_strobe``, IOPadOut16mA, 105, "2,370"
+   2, west, ``afe_ctl_data``, IOPadOut16mA, 105, "2,259"
+   3, west, ``afe_ctl_clk``, IOPadOut16mA, 105, "2,148"
+   4, west, ``afe_data[11]``, IOPadIn, 105, "2,037"
+   5, west, ``afe_data[10]``, IOPadIn, 105, "1,926"
+   6, west, ``afe_data[9]``, IOPadIn, 105, "1,816"
+   7, west, ``afe_data[8]``, IOPadIn, 105, "1,705"
+   8, west, ``afe_data[7]``, IOPadIn, 105, "1,594"
+   9, west, ``afe_data[6]``, IOPadIn, 105, "1,483"
+   10, west, ``afe_clk``, IOPadIn, 105, "1,373"
+   11, west, ``afe_frame``, IOPadIn, 105, "1,262"
+   12, west, ``afe_data[5]``, IOPadIn, 105, "1,151"
+   13, west, ``afe_data[4]``, IOPadIn, 105, "1,040"
+   14, west, ``afe_data[3]``, IOPadIn, 105, 929
+   15, west, ``afe_data[2]``, IOPadIn, 105, 819
+   16, west, ``afe_data[1]``, IOPadIn, 105, 708
+   17, west, ``afe_data[0]``, IOPadIn, 105, 597
+   18, west, VSS, IOPadVss, 105, 486
+   19, west, VDD, IOPadVdd, 105, 375
+   20, south, VDD, IOPadVdd, 414, 105
+   21, south, VSS, IOPadVss, 602, 105
+   22, south, VDD, IOPadVdd, 790, 105
+   23, south, VSS, IOPadVss, 978, 105
+   24, south, IOVDD, IOPadIOVdd, "1,166", 105
+   25, south, IOVSS, IOPadIOVss, "1,354", 105
+   26, south, IOVDD, IOPadIOVdd, "1,542", 105
+   27, south, IOVSS, IOPadIOVss, "1,730", 105
+   , south, empty site, , "1,918", 105
+   , south, empty site, , "2,106", 105
+   28, east, IOVSS, IOPadIOVss, "2,415", 408
+   29, east, IOVDD, IOPadIOVdd, "2,415", 583
+   30, east, VSS, IOPadVss, "2,415", 759
+   31, east, VDD, IOPadVdd, "2,415", 934
+   32, east, ``rst_n``, IOPadIn, "2,415", "1,109"
+   33, east, ``core_clk``, IOPadIn, "2,415", "1,285"
+   34, east, ``test_mode``, IOPadIn, "2,415", "1,460"
+   35, east, ``trst_n``, IOPadIn, "2,415", "1,636"
+   36, east, ``tck``, IOPadIn, "2,415", "1,811"
+   37, east, ``tms``, IOPadIn, "2,415", "1,986"
+   38, east, ``tdi``, IOPadIn, "2,415", "2,162"
+   39, east, ``tdo``, IOPadTriOut16mA, "2,415", "2,337"
+   40, north, VSS, IOPadVss, "2,137", "2,640"
+   41, north, VDD, IOPadVdd, "2,012", "2,640"
+   42, north, ``gpio[3]``, IOPadInOut16mA, "1,887", "2,640"
+   43, north, ``gpio[2]``, IOPadInOut16mA, "1,761", "2,640"
+   44, north, IOVSS, IOPadIOVss, "1,636", "2,640"
+   45, north, ``host_irq``, IOPadOut16mA, "1,511", "2,640"
+   46, north, ``spi_miso``, IOPadTriOut16mA, "1,385", "2,640"
+   47, north, ``spi_mosi``, IOPadIn, "1,260", "2,640"
+   48, north, ``spi_cs_n``, IOPadIn, "1,135", "2,640"
+   49, north, ``spi_sck``, IOPadIn, "1,009", "2,640"
+   50, north, IOVDD, IOPadIOVdd, 884, "2,640"
+   51, north, ``gpio[1]``, IOPadInOut16mA, 759, "2,640"
+   52, north, ``gpio[0]``, IOPadInOut16mA, 633, "2,640"
+   53, north, VSS, IOPadVss, 508, "2,640"
+   54, north, VDD, IOPadVdd, 383, "2,640"
+
+The supplies, board loads, levels, clocks, resets and pin timing are the
+stylus chip's. ``CHIP_ID`` reads 0x53380001, and the IDCODE stays
+0x15354001, the stylus chip's, until the derivative gets its own part number
+(see Open items). The BIST status register has 11 bits. The derivative is
+not released: its first run from a clean checkout, r21, is described in
+``runs/r21_derivative_first.rst``, and its power and drop figures there are
+not yet those of a release.
+
 Open items
 ----------
 

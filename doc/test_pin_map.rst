@@ -409,6 +409,35 @@ the period outside the chip, as the TAP pins are. The BSDL's pin numbers are
 those of the pad ring (*Stylus position processor: integration notes*,
 section Pad ring).
 
+The eight-bin derivative
+------------------------
+
+The derivative ``stylus_b8`` is tested through the same pads, in the same
+modes, with the same instructions and boundary register. Its chains are
+longer, its BIST covers ten SRAMs, and its BSDL is ``bsdl/stylus_b8.bsd``.
+For the chip of run r21, the chain table of its views
+(``views/test_pin_map.txt``) begins:
+
+.. code-block:: text
+
+   chain  scan in      scan out         flops  afe_clk  core_clk  lockup after
+   0      afe_data[0]  afe_ctl_clk       1377       23      1354            23
+   1      afe_data[1]  afe_ctl_data      1378       24      1354            24
+   2      afe_data[2]  afe_ctl_strobe    1378       24      1354            24
+   3      afe_data[3]  spi_miso          1378       24      1354            24
+   4      afe_data[4]  host_irq          1378       24      1354            24
+   5      afe_data[5]  gpio[0]           1378       24      1354            24
+   8267 flops on 6 chains, 6 lockup latches, spread 0.07%, 146 flops off the chains, 87 spare flops
+
+One load or unload takes 1,378 shift clocks, 55.1 us at 25 MHz. The BIST
+status register has 11 bits: done, the bin macros 0 to 7, the baseline
+macro and the report FIFO macro, and a clean run reads 0x7FF after the
+same 300 TCK cycles in Run-Test/Idle. The IDCODE reads 0x15354001, as on
+the stylus chip, so a tester must not pick the BSDL by IDCODE: the stylus
+chip's BSDL has a 9-bit status register, and a 9-bit scan of the derivative
+sees done and the bins only. The scan shift simulation and the TAP pin tests
+passed on r21's final netlist with this table and BSDL.
+
 Checks
 ------
 

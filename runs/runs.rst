@@ -4,8 +4,9 @@ Runs
 Each row is one run of the flow on the full chip. Stage is the last stage
 reached. Slack is setup at the slow corner with the func constraints: before
 any clock tree (ideal clocks) for r01, r02 and r20, and from the sign-off's
-extracted timing for r03, r05, r09, r11, r12, r13, r15, r16, r17 and r19, where hold is the worst over every mode
-and corner.
+extracted timing for r03, r05, r09, r11, r12, r13, r15, r16, r17, r19, r21
+and r22, where hold is the worst over every mode and corner; r23's are the
+global route's estimate.
 Area is standard-cell area without the macros.
 
 .. list-table::
@@ -255,6 +256,41 @@ Area is standard-cell area without the macros.
      - 78,391 placed
      - 1,151,930
      - 54.7%
+   * - r21
+     - 1c1bb58, make CHIP=stylus_b8 signoff from a clean checkout beside
+       the lock; the derivative's first full pass
+     - GDS, whole sign-off (FAIL: four SRAM pin slews)
+     - +0.107
+     - 0
+     - +0.032
+     - 0
+     - 0
+     - 84,604 final
+     - 1,279,284
+     - 58.9%
+   * - r22
+     - 1c1bb58, make signoff of the stylus chip from a clean checkout beside
+       the lock, beside r21
+     - GDS, whole sign-off
+     - +0.521
+     - 0
+     - +0.053
+     - 0
+     - 0
+     - 71,532 final
+     - 1,088,125
+     - 58.8%
+   * - r23
+     - 24e5d04's working tree on r21's placement, CHIP=stylus_b8
+     - global route
+     - +0.317 (estimate)
+     - not read
+     - +0.038 (estimate)
+     - 0
+     - not run
+     - not counted
+     - not counted
+     - not read
 
 Records: ``r01_eight_bins.rst``, ``r02_six_bins.rst``,
 ``r03_first_routed.rst``, ``r04_folded_booth.rst``, ``r05_make_signoff.rst``, ``r06_eco_margins.rst``
@@ -266,4 +302,7 @@ chip, ``r15_metal_eco_trial.rst``, the clock tree's trials and development
 run of 1.2, ``r16_clock_tree.rst``, 1.2's first release run,
 ``r17_release.rst``, and its release run with the three attempts at the
 clock tree, ``r19_release.rst`` (r18 and r19). The eight-bin derivative's
-development run is ``r20_derivative_dev.rst``.
+development run is ``r20_derivative_dev.rst``, its first full pass
+``r21_derivative_first.rst``, the stylus chip's run beside it
+``r22_stylus_rerun.rst``, and the derivative's second tree attempt
+``r23_tree_balance_dev.rst``.

@@ -104,7 +104,9 @@ The first synthesis at eight bins gives 68,753 cells, 9,848 more than the
 stylus chip's 58,905, which is two slices of about 4,900. The ten macros take
 503,891 um2. At the floorplan, with the spare clusters, cells and macros fill
 51.9% of the L (stylus: 52.2%). The target is 52% within one point, which the
-spare stage reports and the placed-design check holds.
+spare stage reports and the placed-design check holds. The outline stays as
+given, and the derivative's sign-off configuration holds it with a goal on
+``die_area_um2`` of 6,917,400 um2.
 
 The bin macros stand in the stylus chip's two columns of facing pairs. The
 south-west column holds bins 0 to 3 as before. The north-east column stands

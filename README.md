@@ -30,6 +30,8 @@ checkout with the lock beside it, gave SIGNOFF OPEN with 28 checks passed
 and nothing open beyond 1.1's two rows, and it met every target of 1.2. The
 first release run, r17 on 2a2f341, had missed three of the clock tree's.
 SIGNOFF OPEN is not a sign-off. Release 1.1 (d7bbf8a) stays buildable.
+The eight-bin derivative `stylus_b8`, release 2.0, is in progress and not
+released (below).
 
 The RTL is frozen as of 417a572, with the outline of the floorplan section of
 the specification, which gives 51.7% utilization at the floorplan before the
@@ -38,6 +40,66 @@ report, a review or a failing test; the one since, the metal revision field
 of `tap`, keeps the design's function. Release 1.0 stays buildable from its
 commit, fe107ae, and release 1.1 from d7bbf8a, from which a metal-only
 revision of 1.1 starts.
+
+## Release 2.0: the eight-bin derivative (not released yet)
+
+The derivative `stylus_b8` is the stylus chip's RTL with `NUM_BINS` at 8,
+so it carries the ten SRAM macros of the requirements, on an outline of its
+own (2,520 x 2,745 um, 52% over the L at the floorplan). It has the same
+pads, clocks, modes, constraints and test, and builds with `make
+CHIP=stylus_b8` into `build/stylus_b8/` (see Building). The specification's
+section on the eight-bin derivative gives its plan. Stylus 1.2 stays a
+product and stays buildable, and `make signoff` still builds and signs off
+the stylus chip (r22 below).
+
+Release 2.0 has not been made. Its first full pass, r21 (`make
+CHIP=stylus_b8 signoff` of 1c1bb58 from a clean checkout), gave
+
+    SIGNOFF FAIL stylus_b8 (not signed off): 28 passed; failed: electrical;
+    open: routing; not applicable: frozen, rebuilt, levels, record
+
+The failure is four BIST write-data pins of bin 5's SRAM at 0.626 ns of
+slew against 0.595 ns. r21 also misses the clock tree's targets and, through
+them, the setup and hold margins (below). Two causes were found and changed
+after it: a buffer that clocks two SRAMs was moved 490 um away, and the
+tree's balance on the placement estimate did not hold once routed round the
+taller columns of SRAMs (r23 tried the balance on the global routes). The
+derivative keeps the stylus IDCODE, because the TAP test of the bench reads
+the stylus chip's BSDL and IDCODE at both bin counts. The release run of
+both chips from the latest commit is the next step.
+
+| figure | chip | stylus r19 (1.2) | stylus_b8 r21 (first pass) |
+|---|---|---|---|
+| macros | both | 8 | 10 |
+| cells, synthesized / final | both | 58,877 / 71,540 | 68,723 / 84,604 |
+| cell area | both | 1,085,476 um2 | 1,279,284 um2 |
+| die / core box | both | 6,098,400 / 3,048,192 um2 | 6,917,400 / 3,633,336 um2 |
+| utilization over the L, floorplan with spares / routed | both | 52.2% / 58.7% | 51.9% / 58.9% |
+| wire length | both | 3.568 m | 4.340 m |
+| setup, slow corner, func (target +0.30 ns) | both | +0.511 ns | +0.107 ns |
+| hold, fast corner (target +0.04 ns) | both | +0.066 ns | +0.032 ns |
+| SRAM input hold, fast corner, own check (target 0.10 ns) | both | 0.111 ns | 0.105 ns |
+| `core_clk` insertion, slow, own check (target 2.0 ns) | both | 1.605 to 1.909 ns | 1.831 to 2.235 ns |
+| `core_clk` skew, slow, own check (target 0.35 ns) | both | 0.303 ns | 0.404 ns |
+| ECO skew buffers (at most 20) | both | 20 | 20 |
+| clock slew (150 ps) | both | 122.7 ps | 117.0 ps |
+| clock power, workload power (sign-off) | both | 19.92 mW, 78.25 mW | 24.03 mW, 99.44 mW |
+| IR drop at the workload (1.6%) | both | 0.903% | 1.092% |
+| own power check, workload / BIST on all macros | both | 82.559 / 67.087 mW | 105.588 / 82.411 mW |
+| chains | both | 1,197 / 1,198 flops | 1,377 / 1,378 flops |
+| report latency (2,048 cycles) | both | 1,154 cycles | 1,154 cycles |
+| BIST status through the TAP pins | both | 0x1FF, 9 bits | 0x7FF, 11 bits |
+
+r22, `make signoff` of the stylus chip from the same commit beside r21, gave
+r19's result line (`SIGNOFF OPEN stylus (not signed off): 28 passed; open:
+routing, electrical`) and met every target of 1.2, with the worst
+`core_clk` setup path 0.24 ns better than r19's after the fan-out buffer
+sizing (`runs/r22_stylus_rerun.rst`). The records are
+`runs/r20_derivative_dev.rst`, `runs/r21_derivative_first.rst`,
+`runs/r22_stylus_rerun.rst` and `runs/r23_tree_balance_dev.rst`. The
+derivative's placed and routed pictures from r21 are
+`runs/stylus_b8_placed.png` and `runs/stylus_b8_routed.png`; its clock-tree
+picture waits for the release run.
 
 ## Release 1.2
 
