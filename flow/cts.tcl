@@ -177,6 +177,22 @@ foreach gate [$block getInsts] {
 # Leaf buffers
 # A net never takes its driver's name, since a parasitics reader takes the
 # net's node clkleaf_core_clk_226:56 for pin 56 of that cell and drops it.
+# A clock buffer named NAME on net FROM, driving the pins LOADS on a new
+# clock net NET_NAME; returns the buffer and the new net
+proc clock_buffer {master name net_name from loads} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set net [odb::dbNet_create $block $net_name]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $from
+  [$buffer findITerm X] connect $net
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  return [list $buffer $net]
+}
+
 set leaf_buffers 0
 foreach clock $leaf_clocks {
   set root [dict get $root_nets $clock]
@@ -187,19 +203,63 @@ foreach clock $leaf_clocks {
         break
       }
     }
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] clkleaf_${clock}_$leaf_buffers]
-    set leaf_net [odb::dbNet_create $block clkleafnet_${clock}_$leaf_buffers]
-    $leaf_net setSigType CLOCK
-    [$buffer findITerm A] connect $root
-    [$buffer findITerm X] connect $leaf_net
-    foreach iterm $group {
-      $iterm disconnect
-      $iterm connect $leaf_net
-    }
+    lassign [clock_buffer $master clkleaf_${clock}_$leaf_buffers clkleafnet_${clock}_$leaf_buffers $root $group] \
+      buffer leaf_net
     place_at_centre $buffer $group
   }
 }
-puts "cts: $gate_copies clock gate copies, $leaf_buffers leaf buffers"
+
+# SRAM leaf buffers
+# Each SRAM's clock pins get a leaf buffer of their own, beside the pins on
+# the macro's pin edge, so that the tree builder sees leaf drivers alone. Left
+# to it, the SRAMs joined its sink clusters: on the derivative's r23 the
+# baseline and bin 3 SRAMs, back to back with their pins on opposite faces,
+# shared one cluster buffer with two gate copies, a net 484 um wide round the
+# pair, and after global routing the baseline's clock came at 0.627 ns of
+# slew and the gate copies' registers 0.15 ns after every other register.
+# Nine of the derivative's ten cluster nets with an SRAM on them spanned 390
+# to 550 um.
+proc sram_clock_pins {net} {
+  set by_macro {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [[$inst getMaster] isBlock]} {
+      dict lappend by_macro [$inst getName] $iterm
+    }
+  }
+  return $by_macro
+}
+set sram_leaf_buffers 0
+foreach clock $leaf_clocks {
+  set root [dict get $root_nets $clock]
+  dict for {name pins} [sram_clock_pins $root] {
+    incr leaf_buffers
+    incr sram_leaf_buffers
+    set macro_box [[$block findInst $name] getBBox]
+    set x 0
+    set y 0
+    foreach iterm $pins {
+      set pin_box [$iterm getBBox]
+      incr x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+      incr y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    }
+    lassign [clock_buffer sg13g2_buf_1 clkleaf_${clock}_$leaf_buffers clkleafnet_${clock}_$leaf_buffers $root $pins] \
+      buffer leaf_net
+    set x [expr {$x / [llength $pins]}]
+    set y [expr {$y / [llength $pins]}]
+    # Just outside the halo, on the edge that carries the pins
+    set gap [expr {round(($macro_halo + 2.0) * $dbu)}]
+    set height [[$buffer getMaster] getHeight]
+    if {$y - [$macro_box yMin] < [$macro_box yMax] - $y} {
+      set y [expr {[$macro_box yMin] - $gap - $height}]
+    } else {
+      set y [expr {[$macro_box yMax] + $gap}]
+    }
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+  }
+}
+puts "cts: $gate_copies clock gate copies, $leaf_buffers leaf buffers, $sram_leaf_buffers of them for SRAMs"
 detailed_placement
 
 # The tree builder moves a root's driver to the middle of its sinks, so the
@@ -587,20 +647,14 @@ foreach net [$block getNets] {
   for {set first 0} {$first < [llength $loads]} {incr first 8} {
     set group [lrange $loads $first [expr {$first + 7}]]
     set name [$net getName]_split[incr splits]
-    set buffer [odb::dbInst_create $block $master $name]
-    set group_net [odb::dbNet_create $block ${name}_net]
-    $group_net setSigType CLOCK
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $group_net
     set x 0
     set y 0
     foreach iterm $group {
       lassign [[$iterm getInst] getLocation] load_x load_y
       incr x $load_x
       incr y $load_y
-      $iterm disconnect
-      $iterm connect $group_net
     }
+    lassign [clock_buffer [$master getName] $name ${name}_net $net $group] buffer group_net
     $buffer setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
     $buffer setPlacementStatus PLACED
   }
@@ -635,6 +689,7 @@ foreach constant $constants {
 }
 source flow/data_slew.tcl
 repair_design
+size_macro_input_drivers -placement
 foreach constant $constants {
   eval $constant
 }
@@ -645,11 +700,14 @@ foreach constant $constants {
 # driver only where its slew breaks the limit. In r19 that left buf_1 on 60
 # to 85 fF in the gate copies' enable trees, 0.55 ns a stage and three stages
 # in the chip's worst path. Buffers on nets that are constant in this mode
-# (the scan enable and the test controls) keep their size.
+# (the scan enable and the test controls) keep their size. The buffers that
+# the timing-driven placer's repair left (named place*) are sized too: the
+# derivative's worst path in r21 ran through a placement buf_1 on 82 fF.
 set timed_fanout {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[regexp {(^|/)fanout[0-9]+$} $name] && [get_property [get_pins $name/X] slack_max] ne "INF"} {
+  if {[regexp {(^|/)(fanout|place)[0-9]+$} $name] && [$inst findITerm X] ne "NULL"
+      && [get_property [get_pins $name/X] slack_max] ne "INF"} {
     lappend timed_fanout $name
   }
 }
