@@ -41,9 +41,17 @@ def poses(rng, per_group, edge):
     return [chosen[k] for k in order]
 
 
+def held_poses(first, *pose_list):
+    """Window 0 holds FIRST, and window w holds pose w, from the window's first sample."""
+    frames = [(0.0, *first), (1.0, *first)]
+    for w, pose in enumerate(pose_list, start=1):
+        frames += [(w + 1e-6, *pose), (w + 1.0, *pose)]
+    return make_cases.keys(*frames)
+
+
 def measure(pose_list, config):
     board = panel.Panel(config)
-    motion = make_cases.held_poses((16.0, 16.0, make_cases.FAR, 0, 0), *pose_list)
+    motion = held_poses((16.0, 16.0, make_cases.FAR, 0, 0), *pose_list)
     stream = panel.Stream(board, motion, [(0, make_cases.TIP_FREQ, make_cases.RING_FREQ)])
     model = chain.Chain()
     for address, data in make_cases.trim_writes(board.trims()):
