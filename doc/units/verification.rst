@@ -464,7 +464,7 @@ with the reason instead of a test.
 
    * - mutant
      - why no pin changes
-   * - ``tap.sv:149``, the bypass register cleared in Select-DR instead of
+   * - ``tap.sv:162``, the bypass register cleared in Select-DR instead of
        Capture-DR
      - Every way into Shift-DR passes Select-DR and then Capture-DR, so the
        first bit out is still 0, which the ``tap`` run checks. The register
@@ -525,3 +525,36 @@ with the reason instead of a test.
 Both ``bin_slice.sv:117`` mutants also break the assertion in ``stylus_core``
 that keeps the slices in step, but the mutants check reads the RTL without
 its assertions.
+
+At eight bins
+^^^^^^^^^^^^^
+
+The derivative's sign-off draws its mutants from the same RTL with
+``NUM_BINS`` at 8, so the draw reaches the two added slices. In r21 (commit
+1c1bb58) the bench caught 26 of 30 over all modules and 17 of 20 in control
+logic. Six of its seven survivors are the stylus chip's, listed above
+(``tap.sv:162``, ``divider.sv:50``, ``serial_multiplier.sv:24``, the scan
+enable of bin 0's order-stage gate, bin 2's squash and the ring window's
+``pending``). One is new:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - mutant
+     - why no pin changes
+   * - ``magnitude.sv:41`` (control, eight bins), the flush of bin 7's
+       order stage stuck at 0
+     - After an abort bin 7's last stage loads once more, from the order
+       stage's stale values, while bin 0's stays low. The core loads the
+       slices' magnitudes only when bin 0's valid is set, and by then every
+       stage of bin 7 has loaded again from the new window's sums, as in bin
+       0. Like the squash mutants it breaks the assertion that keeps the
+       slices in step, which the mutants check does not read.
+
+For the two survivors of the slices we ran the derivative's seven bench runs
+once more on the mutant bench of r21, with two other versions of the
+eight-bin session case: one with tones of 5 counts at the frequencies of bins
+2, 4, 6 and 7 on every line, and one with tones of 12 counts at those
+frequencies on line 63 alone. Both mutants passed every run, and the
+unmutated bench passed too, so neither case was kept.
