@@ -200,8 +200,31 @@ repair_timing -hold -hold_margin $hold_margin
 # Each driver goes one size up, and an input whose driver is already the
 # largest of its kind gets a buffer of its own beside the pin (5 um below an
 # SRAM's pin).
+# An SRAM input over 0.50 ns also gets its driver one size up where a larger
+# one exists, as in the tree stage's repair (flow/data_slew.tcl), but never a
+# buffer: on the derivative's r21 the ECO read a placement buf_1's four BIST
+# data pins of bin 5's SRAM within their 0.5952 ns, and the sign-off read
+# 0.6264 ns.
+set macro_input_slew 0.50
+
+# The next larger drive of a kit cell that the flow may use, or nothing
+proc next_size {master} {
+  global dont_use_cells
+  if {![regexp {^(sg13g2_[a-z0-9]+)_([0-9]+)$} $master -> base drive]} {
+    return ""
+  }
+  foreach strength {2 4 8 16} {
+    set candidate ${base}_$strength
+    if {$strength > $drive && [get_lib_cells -quiet */$candidate] ne ""
+        && [lsearch -glob $dont_use_cells $candidate] < 0} {
+      return $candidate
+    }
+  }
+  return ""
+}
+
 proc repair_limits {} {
-  global dont_use_cells block
+  global block macro_input_slew
   tee -variable text -quiet {report_check_types -max_slew -max_capacitance -violators -no_line_splits}
   set drivers {}
   set macro_pins {}
@@ -217,22 +240,39 @@ proc repair_limits {} {
       dict lappend drivers [get_full_name [get_cells -of_objects $driver]] $name
     }
   }
-  set sized 0
-  set buffered 0
-  foreach name [dict keys $drivers] {
-    set master [get_property [get_cells $name] ref_name]
-    if {![regexp {^(sg13g2_[a-z0-9]+)_([0-9]+)$} $master -> base drive]} {
-      continue
-    }
-    set bigger {}
-    foreach strength {2 4 8 16} {
-      set candidate ${base}_$strength
-      if {$strength > $drive && [get_lib_cells -quiet */$candidate] ne ""
-          && [lsearch -glob $dont_use_cells $candidate] < 0} {
-        set bigger $candidate
-        break
+  set near {}
+  foreach macro [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"] {
+    foreach pin [get_pins -of_objects $macro -filter "direction == input"] {
+      set slew [get_property $pin slew_max]
+      if {[string match *CLK [get_property $pin name]] || ![string is double -strict $slew]
+          || $slew <= $macro_input_slew} {
+        continue
+      }
+      foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+        set name [get_full_name [get_cells -of_objects $driver]]
+        if {![dict exists $drivers $name]} {
+          dict set near $name 1
+        }
       }
     }
+  }
+  set sized 0
+  set buffered 0
+  set near_sized 0
+  foreach name [dict keys $near] {
+    set bigger [next_size [get_property [get_cells $name] ref_name]]
+    if {$bigger ne ""} {
+      replace_cell $name $bigger
+      incr near_sized
+    }
+  }
+  puts "eco: [dict size $near] drivers of SRAM inputs over $macro_input_slew ns within their limit, $near_sized sized up"
+  foreach name [dict keys $drivers] {
+    set master [get_property [get_cells $name] ref_name]
+    if {![regexp {^sg13g2_[a-z0-9]+_[0-9]+$} $master]} {
+      continue
+    }
+    set bigger [next_size $master]
     if {$bigger ne ""} {
       replace_cell $name $bigger
       incr sized

@@ -102,7 +102,6 @@ if {$step eq "global"} {
   # Repair with the global routes' parasitics
   source flow/data_slew.tcl
   repair_design
-  size_macro_input_drivers -global_routing
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -congestion_report_file $report_dir/groute_congestion.rpt
