@@ -14,14 +14,16 @@ set_max_transition 0.75 [current_design]
 # that on the estimate, and detailed routing then adds to it: on the
 # derivative's r21 a placement buf_1 drove four BIST data pins of bin 5's SRAM
 # at 0.590 ns on the global routes and 0.626 ns in the sign-off's extraction,
-# which failed it. After each repair the driver of every SRAM input over
-# 0.50 ns is sized up, one drive step at a time, until the pin is within
-# 0.50 ns or the driver is at its largest size that the flow may use (most
-# SRAM inputs are driven by gates of the wrappers' BIST muxes, which have one
-# size, and stay as repair left them: on r21 they kept within the limit at
-# sign-off). Must be
-# called with parasitics estimated: PARASITICS is the estimate_parasitics
-# option that gave them (-placement or -global_routing).
+# which failed it. After the tree stage's repair, the driver of every SRAM
+# input over 0.50 ns is sized up, one drive step at a time, until the pin is
+# within 0.50 ns or the driver is at the largest size that the flow may use.
+# Most SRAM inputs are driven by gates of the wrappers' BIST muxes, which have
+# one size, and stay as repair left them (on r21 they kept within the limit at
+# sign-off). The global-route stage does not call this: there replace_cell,
+# outside the incremental routing, left parasitics that repair_timing refused
+# (EST-0104, r24 and r25), and the ECO sizes such drivers on the extracted
+# chip instead. Must be called with parasitics estimated: PARASITICS is the
+# estimate_parasitics option that gave them (-placement or -global_routing).
 set macro_input_slew 0.50
 proc size_macro_input_drivers {parasitics} {
   global macro_input_slew dont_use_cells
