@@ -563,8 +563,11 @@ Targets of the derivative
 Each row is a target of the derivative's release, the case that missed it or
 the reason it needs a measure, and the run that measures it. r21 is the
 derivative's first ``make signoff`` from a clean checkout (1c1bb58), r22 the
-stylus chip's beside it, and r20 and r23 are development runs. The release
-run of the derivative has not been made yet.
+stylus chip's beside it, and r20 and r23 are development runs. r24 and r25
+(the derivative and the stylus chip) started as release runs of 009d889,
+stopped at global routing on a fault of that commit, and were resumed from
+their tree stage's database on 85a8b76, so they are not release runs. The
+release run of the derivative has not been made yet.
 
 .. list-table::
    :header-rows: 1
@@ -611,8 +614,14 @@ run of the derivative has not been made yet.
        placement fan-out ``buf_1`` on 82 fF) and hold +0.032 ns (0.225 ns of
        clock skew between bins 0 and 1). Both follow the tree's misses
        (row 56). SRAM input hold is met: 0.105 ns on the ten macros in
-       func, bist and tap.
-     - r21's sign-off and ``make check-sram-hold``
+       func, bist and tap. After attempt 3 (r24) setup is still short
+       (core_clk +0.09 ns in the ECO's functional round, bin 7's SRAM read
+       with the SRAM clocked 0.34 ns after its data register), and SRAM
+       input hold is lost: 0.094 ns at bin 0's ``A_MEN``, since each SRAM's
+       clock now comes through its own leaf buffer and the balance delays
+       some SRAMs with their registers.
+     - r21's sign-off and ``make check-sram-hold``; r24's ECO and
+       ``make check-sram-hold``
    * - 56
      - ``core_clk`` insertion at most 2.0 ns and skew at most 0.35 ns at the
        slow corner (own check), at most 20 ECO skew buffers, clock slew
@@ -621,21 +630,28 @@ run of the derivative has not been made yet.
        balanced on the placement estimate came 0.13 ns later on average
        once routed.
      - serious
-     - Open after two attempts. Attempt 2 (24e5d04) keeps SRAM clock
-       buffers in place and balances on the global routes: 1.659 to
-       2.148 ns at global route, with 37 registers of the south-west strip
-       of bins 0 and 1 after 2.0 ns and the baseline SRAM's clock still at
-       0.627 ns of slew. A third attempt needs a faster branch into that
-       strip and a clock buffer for each of the back-to-back SRAMs.
-     - r21 (attempt 1, own check), r23 (attempt 2, global route only)
+     - Met by attempt 3, at a cost (rows 55 and 62). Attempt 2 (24e5d04)
+       keeps SRAM clock buffers in place and balances on the global routes:
+       1.659 to 2.148 ns at global route, with 37 registers of the
+       south-west strip of bins 0 and 1 after 2.0 ns and the baseline
+       SRAM's clock still at 0.627 ns of slew. Attempt 3 (009d889) gives
+       each SRAM a leaf buffer of its own: 1.662 to 1.977 ns at global
+       route, SRAM clock slew 0.139 to 0.179 ns, and 1.655 to 1.999 ns with
+       a skew of 0.344 ns on the final chip by our own check, with 20 ECO
+       skew buffers.
+     - r21 (attempt 1, own check), r23 (attempt 2, global route only), r24
+       (attempt 3, own check on the final chip)
    * - 57
      - r19's worst setup path ran into a gate copy's enable through two
        ``buf_1`` fan-out buffers on 63 and 84 fF.
      - serious
      - Fan-out buffers on timed nets are sized to the target slew after the
        tree stage's repair_design. On the stylus chip the worst
-       ``core_clk`` path went from +0.511 to +0.753 ns.
-     - r22 (stylus), r21
+       ``core_clk`` path went from +0.511 to +0.753 ns. Since 009d889 the
+       placer's repair buffers are sized with them (r21's worst path ran
+       through one on 82 fF), which adds 1.5% (derivative) and 1.8% (stylus)
+       to the design area after the tree stage.
+     - r22 (stylus), r21, r24 and r25 (tree stage)
    * - 58
      - IR drop within 1.6% at the heavier of the pen workload and BIST on
        all ten macros, with power by group.
@@ -668,14 +684,23 @@ run of the derivative has not been made yet.
      - serious
      - DRC, LVS, antennas, fill and seal ring passed, and all 17 views were
        read back. The sign-off failed on four BIST write-data pins of bin
-       5's SRAM at 0.626 ns of slew against 0.595 ns, which no repair of the
-       flow reached.
-     - r21
+       5's SRAM at 0.626 ns of slew against 0.595 ns, driven by a placement
+       ``buf_1`` that global routing had at 0.590 ns. The tree stage and
+       the ECO now size up the driver of any SRAM input over 0.50 ns where
+       a larger size exists (r24: 11 steps in the tree stage, 3 in the
+       ECO), and r24's slew items passed. Open: data outputs of bin 7's
+       SRAM over their 64 fF limit (four in r21, eight in r24), which the
+       pending capacitance row, held per mode and corner, also covers; the
+       ECO never buffers an SRAM's output.
+     - r21, r24 (the sign-off's capacitance reports)
    * - 62
      - ``make signoff`` still signs off the stylus chip as before, and both
        chips run side by side; CI runs the derivative's design and bench
        checks.
      - serious
      - Met: r22 gave r19's result line and targets beside r21; CI runs the
-       derivative's BSDL, bench, placement and placed-design checks.
-     - r22, CI
+       derivative's BSDL, bench, placement and placed-design checks. Open
+       again since 009d889: on its flow the stylus chip misses three of
+       1.2's targets (r25: insertion 2.069 ns, skew 0.409 ns, SRAM input
+       hold 0.098 ns); stylus 1.2 is built from its tag.
+     - r22, CI, r25

@@ -291,6 +291,31 @@ Area is standard-cell area without the macros.
      - not counted
      - not counted
      - not read
+   * - r24
+     - 009d889, make CHIP=stylus_b8 signoff from a clean checkout, stopped at
+       global route (EST-0104); resumed on 85a8b76 from the tree stage
+     - GDS; sign-off stopped before its DRC ended
+     - +0.09 (ECO, core_clk)
+     - not read
+     - not read
+     - 0
+     - not run
+     - 84,175 final
+     - 1,298,758
+     - 59.5%
+   * - r25
+     - 009d889, make signoff of the stylus chip from a clean checkout beside
+       r24, stopped at global route (EST-0104); resumed on 85a8b76 from the
+       tree stage
+     - GDS, whole sign-off (OPEN, the two pending rows)
+     - +0.452
+     - 0
+     - +0.048
+     - 0
+     - 0
+     - 71,756 final
+     - 1,116,500
+     - 59.9%
 
 Records: ``r01_eight_bins.rst``, ``r02_six_bins.rst``,
 ``r03_first_routed.rst``, ``r04_folded_booth.rst``, ``r05_make_signoff.rst``, ``r06_eco_margins.rst``
@@ -304,5 +329,6 @@ run of 1.2, ``r16_clock_tree.rst``, 1.2's first release run,
 clock tree, ``r19_release.rst`` (r18 and r19). The eight-bin derivative's
 development run is ``r20_derivative_dev.rst``, its first full pass
 ``r21_derivative_first.rst``, the stylus chip's run beside it
-``r22_stylus_rerun.rst``, and the derivative's second tree attempt
-``r23_tree_balance_dev.rst``.
+``r22_stylus_rerun.rst``, the derivative's second tree attempt
+``r23_tree_balance_dev.rst``, and the third attempt on both chips,
+``r24_derivative_attempt3.rst`` and ``r25_stylus_attempt3.rst``.

@@ -58,15 +58,31 @@ CHIP=stylus_b8 signoff` of 1c1bb58 from a clean checkout), gave
     SIGNOFF FAIL stylus_b8 (not signed off): 28 passed; failed: electrical;
     open: routing; not applicable: frozen, rebuilt, levels, record
 
-The failure is four BIST write-data pins of bin 5's SRAM at 0.626 ns of
-slew against 0.595 ns. r21 also misses the clock tree's targets and, through
-them, the setup and hold margins (below). Two causes were found and changed
-after it: a buffer that clocks two SRAMs was moved 490 um away, and the
-tree's balance on the placement estimate did not hold once routed round the
-taller columns of SRAMs (r23 tried the balance on the global routes). The
-derivative keeps the stylus IDCODE, because the TAP test of the bench reads
-the stylus chip's BSDL and IDCODE at both bin counts. The release run of
-both chips from the latest commit is the next step.
+The failure was four BIST write-data pins of bin 5's SRAM at 0.626 ns of
+slew against 0.595 ns, driven by a placement `buf_1`; the tree stage and
+the ECO now size up the drivers of SRAM inputs over 0.50 ns. The release
+runs of both chips, r24 and r25, started from a clean checkout of 009d889
+and stopped at global routing on a fault of that commit (EST-0104), fixed
+in 85a8b76; both were resumed from their tree stage's database, which that
+fix leaves unchanged, so neither is a release run. On the derivative the
+third attempt at the clock tree met the insertion and skew targets by our
+own check (1.655 to 1.999 ns, skew 0.344 ns, 20 ECO skew buffers) and gave
+up SRAM input hold (0.094 ns against 0.10 ns) and setup (core_clk +0.09 ns
+in the ECO), because each SRAM's clock now comes through a buffer of its
+own and the balance delays some SRAMs with their registers. On the stylus
+chip the same flow loses three of 1.2's targets (insertion 2.069 ns, skew
+0.409 ns, SRAM input hold 0.098 ns), so the flow of 85a8b76 is not a
+release flow for either chip: the stylus chip 1.2 is built from the tag
+`release-1.2` (c10fdf7). The derivative keeps the stylus IDCODE,
+because the TAP test of the bench reads the stylus chip's BSDL and IDCODE
+at both bin counts. The table still gives r21, the derivative's one pass
+through sign-off; r24's figures are in `runs/r24_derivative_attempt3.rst`.
+r24's sign-off was stopped before its DRC ended, with 25 checks passed and
+electrical and routing open. Its capacitance reports show that the
+derivative's pending capacitance row, held per mode and corner, also covers
+data outputs of bin 7's SRAM over their 64 fF limit (eight in r24, four in
+r21, none on the stylus chip): a fault of the derivative's layout that r21's
+record missed, open until mended.
 
 | figure | chip | stylus r19 (1.2) | stylus_b8 r21 (first pass) |
 |---|---|---|---|
@@ -96,10 +112,15 @@ routing, electrical`) and met every target of 1.2, with the worst
 `core_clk` setup path 0.24 ns better than r19's after the fan-out buffer
 sizing (`runs/r22_stylus_rerun.rst`). The records are
 `runs/r20_derivative_dev.rst`, `runs/r21_derivative_first.rst`,
-`runs/r22_stylus_rerun.rst` and `runs/r23_tree_balance_dev.rst`. The
+`runs/r22_stylus_rerun.rst`, `runs/r23_tree_balance_dev.rst`,
+`runs/r24_derivative_attempt3.rst` and `runs/r25_stylus_attempt3.rst`. The
 derivative's placed and routed pictures from r21 are
-`runs/stylus_b8_placed.png` and `runs/stylus_b8_routed.png`; its clock-tree
-picture waits for the release run.
+`runs/stylus_b8_placed.png` and `runs/stylus_b8_routed.png`, and its clock
+tree from r24 (attempt 3, `make CHIP=stylus_b8 clock-picture` on the final
+chip, 12 levels, 8,124 registers and 20 SRAM clock pins) is
+`runs/stylus_b8_clock_tree.png`. The strip of bins 0 and 1 at the bottom
+is fed from both ends of its SRAMs, where the tree stage moved its upper
+buffers.
 
 ## Release 1.2
 
