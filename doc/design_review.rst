@@ -615,7 +615,7 @@ release run of the derivative has not been made yet.
        clock skew between bins 0 and 1). Both follow the tree's misses
        (row 56). SRAM input hold is met: 0.105 ns on the ten macros in
        func, bist and tap. After attempt 3 (r24) setup is still short
-       (core_clk +0.09 ns in the ECO's functional round, bin 7's SRAM read
+       (+0.122 ns at sign-off, hold +0.042 ns now met; bin 7's SRAM read
        with the SRAM clocked 0.34 ns after its data register), and SRAM
        input hold is lost: 0.094 ns at bin 0's ``A_MEN``, since each SRAM's
        clock now comes through its own leaf buffer and the balance delays

@@ -26,6 +26,13 @@ the goals (the outline among them) passed.
 What failed
 -----------
 
+Correction, from reading r24's reports: r21's capacitance reports also list
+four data outputs of bin 7's SRAM over their 64 fF limit (``A_DOUT[1]``,
+``[3]``, ``[7]`` and ``[41]``, up to 95.3 fF at the slow corner, in every
+mode and at all three corners). The pending capacitance row, held per mode and corner, covered
+them with the pads, and this record first said that only the pads were
+over. They are a fault of the layout (``runs/r24_derivative_attempt3.rst``).
+
 .. code-block:: text
 
    fail slew/func/slow_1p08V_125C: 4 pins over; worst u_core/u_bin[5]/u_sram/u_macro/A_BIST_DIN[62] 0.6264 ns (at most 0.5952)

@@ -24,13 +24,20 @@ made.
 Sign-off
 --------
 
-``make signoff-run`` started on the finished chip at about 15:33 and was
-stopped by its process group at 16:20, before its DRC check ended, so that
-the session could land; no result line was written. By then 27 checks had
-reported: 25 passed (among them lock, design, size, structure, equiv,
-antenna, bench, coverage, mutants, gatesim, crossings, power, ir, grid,
-parasitics, corners, slack, clocks, lvs, constrained, sdc, exceptions and
-rtl), and two were open on the pending rows, electrical and routing.
+``make signoff-run`` on the finished chip gave
+
+.. code-block:: text
+
+   SIGNOFF OPEN stylus_b8 (not signed off): 28 passed; open: routing, electrical;
+   not applicable: frozen, rebuilt, levels, record
+
+with setup +0.122 ns at the slow corner in func, bist and tap (capture
++0.491 ns; target +0.30 ns, r21 +0.107 ns), hold +0.042 ns (target +0.04 ns,
+r21 +0.032 ns), clock slew 122 ps, clock power 22.79 mW, workload power
+98.48 mW, IR drop 1.042% (12.5 mV), 84,175 cells, 1,298,758 um2 of cell
+area and 4.336 m of wire. The runs after it (views, scan shift, the other
+own checks) were stopped by their process group at 16:25 to land in the
+session, and were not run on this chip.
 
 The electrical row is not only the pads. Besides the ten pads over the
 10 pF board load that the pending row's reason covers, the capacitance

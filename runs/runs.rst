@@ -294,12 +294,12 @@ Area is standard-cell area without the macros.
    * - r24
      - 009d889, make CHIP=stylus_b8 signoff from a clean checkout, stopped at
        global route (EST-0104); resumed on 85a8b76 from the tree stage
-     - GDS; sign-off stopped before its DRC ended
-     - +0.09 (ECO, core_clk)
-     - not read
-     - not read
+     - GDS, whole sign-off (OPEN, the two pending rows; see its record)
+     - +0.122
      - 0
-     - not run
+     - +0.042
+     - 0
+     - 0
      - 84,175 final
      - 1,298,758
      - 59.5%

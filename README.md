@@ -67,8 +67,8 @@ in 85a8b76; both were resumed from their tree stage's database, which that
 fix leaves unchanged, so neither is a release run. On the derivative the
 third attempt at the clock tree met the insertion and skew targets by our
 own check (1.655 to 1.999 ns, skew 0.344 ns, 20 ECO skew buffers) and gave
-up SRAM input hold (0.094 ns against 0.10 ns) and setup (core_clk +0.09 ns
-in the ECO), because each SRAM's clock now comes through a buffer of its
+up SRAM input hold (0.094 ns against 0.10 ns) and setup (+0.122 ns at
+sign-off against +0.30 ns), because each SRAM's clock now comes through a buffer of its
 own and the balance delays some SRAMs with their registers. On the stylus
 chip the same flow loses three of 1.2's targets (insertion 2.069 ns, skew
 0.409 ns, SRAM input hold 0.098 ns), so the flow of 85a8b76 is not a
@@ -77,8 +77,9 @@ release flow for either chip: the stylus chip 1.2 is built from the tag
 because the TAP test of the bench reads the stylus chip's BSDL and IDCODE
 at both bin counts. The table still gives r21, the derivative's one pass
 through sign-off; r24's figures are in `runs/r24_derivative_attempt3.rst`.
-r24's sign-off was stopped before its DRC ended, with 25 checks passed and
-electrical and routing open. Its capacitance reports show that the
+r24's sign-off gave `SIGNOFF OPEN stylus_b8 (not signed off): 28 passed;
+open: routing, electrical`, with setup +0.122 ns and hold +0.042 ns. Its
+capacitance reports show that the
 derivative's pending capacitance row, held per mode and corner, also covers
 data outputs of bin 7's SRAM over their 64 fF limit (eight in r24, four in
 r21, none on the stylus chip): a fault of the derivative's layout that r21's
