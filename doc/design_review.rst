@@ -566,8 +566,10 @@ derivative's first ``make signoff`` from a clean checkout (1c1bb58), r22 the
 stylus chip's beside it, and r20 and r23 are development runs. r24 and r25
 (the derivative and the stylus chip) started as release runs of 009d889,
 stopped at global routing on a fault of that commit, and were resumed from
-their tree stage's database on 85a8b76, so they are not release runs. The
-release run of the derivative has not been made yet.
+their tree stage's database on 85a8b76, so they are not release runs. r32
+and r33 are the release runs of c92e8e6 on the derivative and the stylus
+chip, from empty build folders. r32 missed one target, setup, by 0.001 ns
+(row 55), so the derivative's release run is to be made again.
 
 .. list-table::
    :header-rows: 1
@@ -626,8 +628,20 @@ release run of the derivative has not been made yet.
        clock branch that reaches an SRAM is delayed by the balance or the
        ECO, so the SRAMs are clocked at 1.465 to 1.711 ns, ahead of the
        registers (1.622 to 1.995 ns), and the ECO repairs hold to 0.06 ns.
+       Open again in the release run r32 (c92e8e6): setup +0.299 ns in
+       func, bist and tap (capture +0.472 ns), from ``bist_active_reg``
+       through a hold delay cell and a fan-out tree of ``buf_1`` to bin 1's
+       byte mask ``A_BM[6]``; hold +0.047 ns and SRAM input hold 0.133 ns
+       are met. The ECO read that path at +0.35 ns: the 0.12 ns of hold
+       uncertainty that the repair sessions put on the SRAMs' clock pins
+       replaced the clock's uncertainty for setup too, so every repair since
+       1.2 timed the SRAM inputs 0.225 ns early. 900ca34 gives the pins
+       ``core_clk``'s setup uncertainty back; r34 (the ECO of 900ca34 on
+       r32's routed chip, a development run) read setup +0.348 ns with
+       every other figure as in r32.
      - r21's sign-off and ``make check-sram-hold``; r24's ECO and
-       ``make check-sram-hold``; r26's sign-off and own checks
+       ``make check-sram-hold``; r26's sign-off and own checks; r32's
+       sign-off and own checks, a probe of its ECO's timing; r34
    * - 56
      - ``core_clk`` insertion at most 2.0 ns and skew at most 0.35 ns at the
        slow corner (own check), at most 20 ECO skew buffers, clock slew
@@ -652,9 +666,14 @@ release run of the derivative has not been made yet.
        latest after the ECO's 20 skew buffers. e168838 balances leaves to
        0.15 ns before the ceiling at global route: 1.746 to 1.971 ns there
        on the derivative (a trial on r30's tree stage), not yet routed.
+       Met by attempt 5, the release run r32 (c92e8e6): 1.746 to 1.971 ns
+       at global route, 1.615 to 1.922 ns and a skew of 0.307 ns on the
+       final chip by our own check, 20 ECO skew buffers, clock slew
+       118.7 ps.
      - r21 (attempt 1, own check), r23 (attempt 2, global route only), r24
        (attempt 3, own check on the final chip), r26 (attempt 4, own
-       check), r30 and its trial (global route)
+       check), r30 and its trial (global route), r32 (attempt 5, own
+       check)
    * - 57
      - r19's worst setup path ran into a gate copy's enable through two
        ``buf_1`` fan-out buffers on 63 and 84 fF.
@@ -680,7 +699,9 @@ release run of the derivative has not been made yet.
        sign-off. Our own check gives the workload 105.588 mW against
        82.411 mW for BIST on all ten macros, so the workload is the heavier.
        r26: 1.059% at 99.01 mW; own check 105.170 mW against 82.099 mW.
-     - r21's and r26's sign-off and ``make check-power``
+       r32: 1.099% (13.2 mV) at 99.98 mW; own check 106.129 mW against
+       82.926 mW.
+     - r21's, r26's and r32's sign-off and ``make check-power``
    * - 59
      - Six chains within 2%, in on AFE pads and out on output pads, lockups
        where a chain changes clock, spare flops off the chains; scan shift
@@ -688,8 +709,9 @@ release run of the derivative has not been made yet.
        EXTEST) on the final netlist.
      - serious
      - Met: 1,377 and 1,378 flops, 0.07% apart, 6 lockup latches; BIST
-       status 0x7FF in 11 bits. Met again on r26's final netlist.
-     - r21 and r26 (``make scan-sim``, ``make check-gate``)
+       status 0x7FF in 11 bits. Met again on r26's and r32's final
+       netlists.
+     - r21, r26 and r32 (``make scan-sim``, ``make check-gate``)
    * - 60
      - Spare clusters at the stylus chip's share and reach, revision ties,
        and the metal-only ECO stage on the derivative.
@@ -715,8 +737,9 @@ release run of the derivative has not been made yet.
        ECO never buffered an SRAM's output. Since b36177e the ECO gives an
        SRAM output over its limit a buffer beside the pin: in r26 every
        capacitance item lists the six pads alone, and DRC, LVS, antennas
-       and the 17 views passed.
-     - r21, r24 and r26 (the sign-off's capacitance reports)
+       and the 17 views passed. The same holds in the release run r32,
+       whose ECO buffered seven SRAM outputs in its first round.
+     - r21, r24, r26 and r32 (the sign-off's capacitance reports)
    * - 62
      - ``make signoff`` still signs off the stylus chip as before, and both
        chips run side by side; CI runs the derivative's design and bench
@@ -734,5 +757,7 @@ release run of the derivative has not been made yet.
        branch behind the latest registers: insertion 1.974 ns, skew
        0.368 ns). r31 (e168838, leaves balanced to 0.15 ns) met them too:
        setup +0.581 ns, SRAM input hold 0.118 ns, insertion 1.629 to
-       1.930 ns, skew 0.301 ns.
-     - r22, CI, r25, r27, r28, r29, r31
+       1.930 ns, skew 0.301 ns. r33, ``make signoff`` of c92e8e6 from an
+       empty build folder beside r32, gave the same chip and figures as
+       r31.
+     - r22, CI, r25, r27, r28, r29, r31, r33

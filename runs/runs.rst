@@ -382,6 +382,50 @@ Area is standard-cell area without the macros.
      - 71,978 final
      - 1,093,105
      - 59.0%
+   * - r32
+     - c92e8e6, CHIP=stylus_b8, release run from an empty build folder
+     - GDS, whole sign-off (OPEN, the two pending rows)
+     - +0.299
+     - 0
+     - +0.047
+     - 0
+     - 0
+     - 84,748 final
+     - 1,276,828
+     - 58.8%
+   * - r33
+     - c92e8e6, stylus chip, release run from an empty build folder
+     - GDS, whole sign-off (OPEN, the two pending rows)
+     - +0.581
+     - 0
+     - +0.063
+     - 0
+     - 0
+     - 71,978 final
+     - 1,093,105
+     - 59.0%
+   * - r34
+     - 900ca34 from the ECO, CHIP=stylus_b8, on r32's routed database
+     - GDS, whole sign-off (OPEN, the two pending rows)
+     - +0.348
+     - 0
+     - +0.047
+     - 0
+     - 0
+     - 84,746 final
+     - 1,276,819
+     - 58.8%
+   * - r35
+     - 900ca34 from the ECO, stylus chip, on r33's routed database
+     - GDS, whole sign-off (OPEN, the two pending rows)
+     - +0.581
+     - 0
+     - +0.063
+     - 0
+     - 0
+     - 71,978 final
+     - 1,093,105
+     - 59.0%
 
 Records: ``r01_eight_bins.rst``, ``r02_six_bins.rst``,
 ``r03_first_routed.rst``, ``r04_folded_booth.rst``, ``r05_make_signoff.rst``, ``r06_eco_margins.rst``
@@ -401,3 +445,6 @@ development run is ``r20_derivative_dev.rst``, its first full pass
 with the SRAMs' clocks held out of the delays, are ``r26_attempt4.rst``, and
 r28 to r31, with repeaters on long tree branches, the narrower sizing of
 placement buffers and the leaf balance at 0.15 ns, ``r28_long_branches.rst``.
+The release runs of c92e8e6 on both chips, r32 and r33, and r34 and r35,
+the ECO again on their routed chips with the SRAM clock pins' setup
+uncertainty, are ``r32_release.rst``.

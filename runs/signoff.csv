@@ -15,3 +15,19 @@ stylus,setup_slack_ns,0.51139
 stylus,synth_cells,58877
 stylus,timed_endpoints,116586
 stylus,wire_length_um,3.56816e+06
+stylus_b8,bench_cycles_per_solution,32767.7
+stylus_b8,bench_report_latency_cycles,1154
+stylus_b8,cell_area_um2,1.27683e+06
+stylus_b8,core_area_um2,3.63334e+06
+stylus_b8,die_area_um2,6.9174e+06
+stylus_b8,excepted_endpoints,19035
+stylus_b8,exceptions,50
+stylus_b8,hold_slack_ns,0.0474
+stylus_b8,max_delays_ns,7.5
+stylus_b8,multicycles,13
+stylus_b8,period_ns,7.5
+stylus_b8,power_mw,99.9765
+stylus_b8,setup_slack_ns,0.299164
+stylus_b8,synth_cells,68723
+stylus_b8,timed_endpoints,134385
+stylus_b8,wire_length_um,4.33532e+06

@@ -286,7 +286,11 @@ past the 0.30 ns that release 1.2 asks for at the sign-off's slow corner; at
 0.1 ns in r15 it stopped with drive-1 cells on 180 to 240 fF in the worst
 path. The SRAM clock pins get a hold uncertainty of 0.12 ns in every repair
 session (``flow/sram_hold.tcl``), so that the macros' inputs keep 0.10 ns of
-hold at the fast corner and not just the margin. The repairs after the tree
+hold at the fast corner and not just the margin. An uncertainty on a pin
+replaces the clock's for both checks, so the same script gives those pins
+``core_clk``'s setup uncertainty again. Until 900ca34 it did not, and every
+repair timed the SRAM inputs 0.225 ns early: in r32 the ECO read +0.35 ns
+on a path into a byte mask that the sign-off read at +0.299 ns. The repairs after the tree
 and after global routing also hold data pins to 0.75 ns of slew
 (``flow/data_slew.tcl``), since the kit's Liberty allows 2.5 ns and
 ``repair_design`` otherwise leaves a ``buf_1`` on 300 fF. Placement keeps the

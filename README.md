@@ -52,82 +52,70 @@ section on the eight-bin derivative gives its plan. Stylus 1.2 stays a
 product and stays buildable, and `make signoff` still builds and signs off
 the stylus chip (r22 below).
 
-Release 2.0 has not been made. Its first full pass, r21 (`make
-CHIP=stylus_b8 signoff` of 1c1bb58 from a clean checkout), failed on four
-BIST write-data pins of bin 5's SRAM at 0.626 ns of slew; the release runs of
-r24 and r25 (009d889) stopped at global routing (EST-0104) and were resumed,
-and missed setup and SRAM input hold. The latest full pass of the
-derivative, r26 (b36177e from global route on r24's tree-stage database, not
-a release run), gave
+Release 2.0 has not been made. Its release run r32, `make CHIP=stylus_b8
+signoff` of c92e8e6 in a fresh clone with an empty build folder and the lock
+beside it (190 minutes on 8 threads, exit 0), gave
 
     SIGNOFF OPEN stylus_b8 (not signed off): 28 passed; open: routing,
     electrical; not applicable: frozen, rebuilt, levels, record
 
 with only the two pending rows open (the six pads' capacitance, and the
-`routing:top_layer` tool row), every own check passed, and every target of
-the release met but skew: setup +0.338 ns, hold +0.061 ns, SRAM input hold
-0.130 ns on all ten macros, insertion 1.622 to 1.995 ns, and skew 0.373 ns
-against 0.35 ns. It no longer delays the clock branches that reach an SRAM
-(so the SRAMs are clocked ahead of their registers), repairs hold in the ECO
-to 0.06 ns, and buffers SRAM outputs over their 64 fF limit (bin 7's, which
-r21 and r24 left over it under the pending pad row). Since then the
-global-route stage gives a long tree branch a repeater of its own (the
-stylus chip's latest registers, behind a buffer moved past an SRAM's end,
-from 2.028 to 1.971 ns), the tree stage sizes the placer's buffers only
-where setup is near, and the leaf balance reaches 0.15 ns before the
-ceiling, which took the derivative's global-route spread from 1.662 to
-1.746 ns at its early end (the skew that r26 missed). On the stylus chip,
-r29 (6b6c6ff from the tree stage) met every target of 1.2 with setup
-+0.573 ns, and r31 (e168838 from global route on r29's tree) with setup
-+0.581 ns and a skew of 0.301 ns; the derivative has run those flows
-through global route only. The
-release run of both chips at one commit is still to be made. The derivative
-keeps the stylus IDCODE, because the TAP test of the bench reads the stylus
-chip's BSDL and IDCODE at both bin counts. The table gives r26; r21's
-figures are in `runs/r21_derivative_first.rst`.
+`routing:top_layer` tool row), every view built and read back, the scan
+shift simulation and all 10 own checks passed. It met every target of the
+release but one: setup at the slow corner is +0.299 ns in func, bist and
+tap against +0.30 ns, from BIST's `bist_active` register to a byte mask of
+bin 1's SRAM. The skew that r26 missed is 0.307 ns. The repair sessions
+had timed every SRAM input without setup uncertainty, because the 0.12 ns
+of hold uncertainty that they put on the SRAMs' clock pins replaced the
+clock's for both checks, so the ECO read the path at +0.35 ns. 900ca34
+gives the pins their setup uncertainty back. r34, the ECO of 900ca34 on
+r32's routed database (a development run), gave the same result line with
+setup +0.348 ns and every other figure as in r32, so on that chip every
+target of the release is met. r33, `make signoff` of c92e8e6 beside r32,
+gave r19's result line and met every target of 1.2 (it is r31's chip,
+figure by figure), and r35, the ECO of 900ca34 on r33's chip, equals r33
+figure by figure. The change reaches the tree stage and global route of
+both chips, so the release runs of both chips are to be made again on it.
+The derivative keeps the stylus IDCODE, because the TAP test of the bench reads
+the stylus chip's BSDL and IDCODE at both bin counts. Every figure in the
+table is from a run of c92e8e6 but r19's; the runs are recorded in
+`runs/r32_release.rst`.
 
-| figure | chip | stylus r19 (1.2) | stylus_b8 r26 (b36177e, not a release run) | stylus r29 (6b6c6ff, not a release run) |
+| figure | chip | stylus r19 (1.2) | stylus_b8 r32 (release run of c92e8e6) | stylus r33 (release run of c92e8e6) |
 |---|---|---|---|---|
 | macros | both | 8 | 10 | 8 |
-| cells, synthesized / final | both | 58,877 / 71,540 | 68,723 / 84,212 | 58,877 / 71,680 |
-| cell area | both | 1,085,476 um2 | 1,299,100 um2 | 1,091,026 um2 |
+| cells, synthesized / final | both | 58,877 / 71,540 | 68,723 / 84,748 | 58,877 / 71,978 |
+| cell area | both | 1,085,476 um2 | 1,276,828 um2 | 1,093,105 um2 |
 | die / core box | both | 6,098,400 / 3,048,192 um2 | 6,917,400 / 3,633,336 um2 | 6,098,400 / 3,048,192 um2 |
-| utilization over the L, floorplan with spares / routed | both | 52.2% / 58.7% | 51.9% / 59.5% | 52.2% / 58.9% |
-| wire length | both | 3.568 m | 4.334 m | 3.571 m |
-| setup, slow corner, func (target +0.30 ns) | both | +0.511 ns | +0.338 ns | +0.573 ns |
-| hold, fast corner (target +0.04 ns) | both | +0.066 ns | +0.061 ns | +0.068 ns |
-| SRAM input hold, fast corner, own check (target 0.10 ns) | both | 0.111 ns | 0.130 ns | 0.131 ns |
-| `core_clk` insertion, slow, own check (target 2.0 ns) | both | 1.605 to 1.909 ns | 1.622 to 1.995 ns | 1.598 to 1.931 ns |
-| `core_clk` skew, slow, own check (target 0.35 ns) | both | 0.303 ns | 0.373 ns (missed) | 0.333 ns |
+| utilization over the L, floorplan with spares / routed | both | 52.2% / 58.7% | 51.9% / 58.8% | 52.2% / 59.0% |
+| wire length | both | 3.568 m | 4.335 m | 3.576 m |
+| setup, slow corner, func (target +0.30 ns) | both | +0.511 ns | +0.299 ns (missed by 0.001 ns; capture +0.472 ns) | +0.581 ns |
+| hold, fast corner (target +0.04 ns) | both | +0.066 ns | +0.047 ns (shift; func +0.061 ns) | +0.063 ns |
+| SRAM input hold, fast corner, own check (target 0.10 ns) | both | 0.111 ns | 0.133 ns | 0.118 ns |
+| `core_clk` insertion, slow, own check (target 2.0 ns) | both | 1.605 to 1.909 ns | 1.615 to 1.922 ns | 1.629 to 1.930 ns |
+| `core_clk` skew, slow, own check (target 0.35 ns) | both | 0.303 ns | 0.307 ns | 0.301 ns |
 | ECO skew buffers (at most 20) | both | 20 | 20 | 20 |
-| clock slew (150 ps) | both | 122.7 ps | 124.3 ps | 124.8 ps |
-| clock power, workload power (sign-off) | both | 19.92 mW, 78.25 mW | 23.40 mW, 99.01 mW | 19.92 mW, 78.42 mW |
-| IR drop at the workload (1.6%) | both | 0.903% | 1.059% | 0.935% |
-| own power check, workload / BIST on all macros | both | 82.559 / 67.087 mW | 105.170 / 82.099 mW | 82.720 / 67.200 mW |
+| clock slew (150 ps) | both | 122.7 ps | 118.7 ps | 121.8 ps |
+| clock power, workload power (sign-off) | both | 19.92 mW, 78.25 mW | 24.63 mW, 99.98 mW | 20.54 mW, 79.04 mW |
+| IR drop at the workload (1.6%) | both | 0.903% | 1.099% | 0.941% |
+| own power check, workload / BIST on all macros | both | 82.559 / 67.087 mW | 106.129 / 82.926 mW | 83.340 / 67.831 mW |
 | chains | both | 1,197 / 1,198 flops | 1,377 / 1,378 flops | 1,197 / 1,198 flops |
 | report latency (2,048 cycles) | both | 1,154 cycles | 1,154 cycles | 1,154 cycles |
 | BIST status through the TAP pins | both | 0x1FF, 9 bits | 0x7FF, 11 bits | 0x1FF, 9 bits |
 
-r22, `make signoff` of the stylus chip from the same commit beside r21, gave
-r19's result line (`SIGNOFF OPEN stylus (not signed off): 28 passed; open:
-routing, electrical`) and met every target of 1.2 (`runs/r22_stylus_rerun.rst`);
-r27, r28, r29 and r31 on the later flows gave the same line, and r29 and
-r31 met every target of 1.2 again. The records are `runs/r20_derivative_dev.rst`,
+The records of the derivative's earlier runs are `runs/r20_derivative_dev.rst`,
 `runs/r21_derivative_first.rst`, `runs/r22_stylus_rerun.rst`,
 `runs/r23_tree_balance_dev.rst`, `runs/r24_derivative_attempt3.rst`,
-`runs/r25_stylus_attempt3.rst`, `runs/r26_attempt4.rst` (r26 and r27, with
-the derivative's worst paths in `runs/r26_paths.txt`) and
-`runs/r28_long_branches.rst` (r28 to r31). The
-derivative's placed and routed pictures from r21 are
-`runs/stylus_b8_placed.png` and `runs/stylus_b8_routed.png`, and its clock
-tree from r26 (`make CHIP=stylus_b8 clock-picture` on the final chip, 12
-levels, 8,124 registers and 20 SRAM clock pins) is
-`runs/stylus_b8_clock_tree.png`. The strip of bins 0 and 1 at the bottom
-is fed from both ends of its SRAMs, where the tree stage moved its upper
-buffers. r26's clock tree and its power by part (`make CHIP=stylus_b8
-clock-report`: clock cells 23.502 mW of the workload's 105.170 mW, 22.952 mW
-of them on `core_clk`, and 15.493 mW more in the register clock pins) are in
-`runs/r26_clock_report.txt`.
+`runs/r25_stylus_attempt3.rst`, `runs/r26_attempt4.rst` (r26 and r27) and
+`runs/r28_long_branches.rst` (r28 to r31). The derivative's placed picture
+`runs/stylus_b8_placed.png` is r21's, whose placement r32 repeated byte for
+byte; its routed picture `runs/stylus_b8_routed.png` and its clock tree
+`runs/stylus_b8_clock_tree.png` (`make CHIP=stylus_b8 clock-picture`, 12
+levels, 8,124 registers and 20 SRAM clock pins) are r32's. r32's clock tree
+and its power by part (`make CHIP=stylus_b8 clock-report`: clock cells
+24.736 mW of the workload's 106.129 mW, 24.185 mW of them on `core_clk`, and
+15.492 mW more in the register clock pins) are in `runs/r32_clock_report.txt`,
+and its worst paths in `runs/r32_paths.txt`.
 
 ## Release 1.2
 
