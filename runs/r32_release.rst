@@ -5,8 +5,8 @@ Run r32 is ``make CHIP=stylus_b8 signoff`` and run r33 ``make signoff``, each
 in a fresh clone of c92e8e6 with an empty build folder and the project's lock
 folder beside the clone. Both started on 2026-12-27 at 22:55, side by side
 at 8 threads each, and were not touched while they ran. For their first half
-hour CI (``.ci/run`` on a clone of the same commit, at nice 19) shared the
-machine. r32 took 190 minutes and r33 156, and both exited 0.
+hour CI (``.ci/run`` on a clone of the same commit, at nice 19) ran beside
+them. r32 took 190 minutes and r33 156, and both exited 0.
 
 .. code-block:: text
 
