@@ -2,8 +2,8 @@
 kind = "block"
 kit = "ihp-sg13g2"
 
-# ceiling: twice the planned 32,000 cells
-cells = 64000
+# the specification's planned size: about 32,000 cells
+cells = 32000
 
 [limits]
 # 2% per rail at 1.25 times the heavier workload, so 1.6% at that workload itself
