@@ -88,7 +88,9 @@
       "+test=afe",
       "+test=resets",
       "+test=tap",
-      "+test=bist"
+      "+test=bist",
+      "+test=background",
+      "+test=status"
     ]
   },
   "spec": "doc/specification.rst",

@@ -80,6 +80,25 @@ def case_approach():
     }
 
 
+def case_background():
+    return {
+        "text": f"No pen is near the panel. From window {BACKGROUND_WINDOW} on, X lines "
+                f"{BACKGROUND_LINES[0]} to {BACKGROUND_LINES[-1]} carry {BACKGROUND_COUNTS:.0f} counts more "
+                "of the tip carrier, a background step well above the threshold. The tip is found on X alone, "
+                "so the lines count up and are learned again after 15 windows, and the later reports find no tip.",
+        "seed": 21,
+        "windows": BACKGROUND_WINDOWS,
+        "motion": keys((0.0, 16.0, 16.0, FAR, 0, 0), (float(BACKGROUND_WINDOWS), 16.0, 16.0, FAR, 0, 0)),
+        "steps": [(BACKGROUND_WINDOW * panel.WINDOW, BACKGROUND_LINES, BACKGROUND_COUNTS)],
+    }
+
+
+BACKGROUND_WINDOW = 2
+BACKGROUND_LINES = [11, 12, 13]
+BACKGROUND_COUNTS = 40.0
+BACKGROUND_WINDOWS = 19
+
+
 # Cases that get floor tones above six bins, and the tones in counts
 FLOOR_CASES = ["approach"]
 FLOOR_TONE = 1.8
@@ -188,6 +207,7 @@ CASES = {
     "workload": case_workload,
     "approach": case_approach,
     "session": case_session,
+    "background": case_background,
 }
 
 
@@ -233,7 +253,7 @@ def simulate(spec, num_bins):
     """Stream, register writes and window results of one case."""
     board = panel.Panel(panel.PanelConfig(seed=spec["seed"]))
     carriers = spec.get("carriers", [(0, TIP_FREQ, RING_FREQ)])
-    stream = panel.Stream(board, spec["motion"], carriers)
+    stream = panel.Stream(board, spec["motion"], carriers, spec.get("steps", []))
     skips = spec.get("skips", [])
     cuts = spec.get("cuts", [])
 

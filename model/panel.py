@@ -107,14 +107,17 @@ class Stream:
     """AFE samples of a pen moving over a panel, generated a block of sweeps at a time.
 
     ``carriers`` lists (first sample, tip frequency word, ring frequency word)
-    and must start at sample 0.
+    and must start at sample 0. ``steps`` lists (first sample, lines, counts):
+    from that sample on, each of the lines carries that much more background
+    at the tip carrier, in phase with the carrier.
     """
 
-    def __init__(self, panel, motion, carriers):
+    def __init__(self, panel, motion, carriers, steps=()):
         self.panel = panel
         self.motion = motion
         self.tip_schedule = [(first, tip) for first, tip, _ in carriers]
         self.ring_schedule = [(first, ring) for first, _, ring in carriers]
+        self.steps = list(steps)
 
     def sweeps(self, first_sweep, count):
         config = self.panel.config
@@ -143,6 +146,9 @@ class Stream:
         background = self.panel.background
         signal += np.real(background[0, line] * np.exp(2j * np.pi * tip_turns))
         signal += np.real(background[1, line] * np.exp(2j * np.pi * ring_turns))
+        for first, lines, counts in self.steps:
+            stepped = (n >= first) & np.isin(line, lines)
+            signal += np.where(stepped, counts * np.cos(2 * np.pi * tip_turns), 0.0)
         signal += config.noise_sigma * self.panel.noise.standard_normal(n.shape)
 
         samples = np.rint(signal).astype(np.int64)

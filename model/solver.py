@@ -271,5 +271,5 @@ def solve(x_axis, y_axis, settings, state, header):
         pack(tilt, azimuth),
     ]
 
-    pen_prev = tip_x.found or tip_y.found
+    pen_prev = tip_x.found and tip_y.found
     return words, SolverState(filters, pen_prev), pen_prev

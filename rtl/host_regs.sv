@@ -437,7 +437,7 @@ module host_regs
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       windows_running <= 1'b0;
-    end else if (win_abort) begin
+    end else if (win_abort || !run || bist_active) begin
       windows_running <= 1'b0;
     end else if (smp_valid && smp_first) begin
       windows_running <= 1'b1;

@@ -266,7 +266,7 @@ module solver (
         WRITING: begin
           if (rep_done) begin
             state <= IDLE;
-            pen_prev <= tip_x_found || tip_y_found;
+            pen_prev <= tip_x_found && tip_y_found;
           end
         end
         default: begin

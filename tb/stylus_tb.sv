@@ -608,6 +608,8 @@ module stylus_tb;
   `include "tb/run_resets.svh"
   `include "tb/run_tap.svh"
   `include "tb/run_bist.svh"
+  `include "tb/run_background.svh"
+  `include "tb/run_status.svh"
 
   // main
 
@@ -643,6 +645,8 @@ module stylus_tb;
       "resets": watchdog_us = 4000.0;
       "tap": watchdog_us = 2000.0;
       "bist": watchdog_us = 6000.0;
+      "background": watchdog_us = 6000.0;
+      "status": watchdog_us = 2000.0;
       default: watchdog_us = 1.0;
     endcase
 
@@ -668,6 +672,8 @@ module stylus_tb;
       "resets": run_resets();
       "tap": run_tap();
       "bist": run_bist();
+      "background": run_background();
+      "status": run_status();
       default: check(1'b0, $sformatf("unknown run %s", test_name));
     endcase
     finish_run();
