@@ -131,10 +131,11 @@ Second review and later changes
        a hop, and is never learned again.
      - serious
      - A line that stays above the threshold without a pen for 15 windows
-       is learned again; an aborted window writes no baseline;
-       ``CONTROL.relearn`` learns all lines at once.
-     - ``afe`` (the session's carrier hop); the 15-window relearn itself
-       was run only in a scratch unit bench of the sample path
+       is learned again, and a pen is a tip found on both axes, so lines
+       found as the tip on one axis alone count up too; an aborted window
+       writes no baseline; ``CONTROL.relearn`` learns all lines at once.
+     - ``background`` (a step on three X lines, learned again after 15
+       windows); ``afe`` (the session's carrier hop)
    * - 16
      - A wrong frame in the last sweep leaves the solver and the settings
        hold without a defined end.
@@ -419,7 +420,7 @@ clean checkout; r19 is the release.
    * - 39
      - A tree with new cells can break what 1.1 held: clock slew, the spare
        cells' share and reach, the chains, DRC, LVS, antennas, the test
-       simulations, the views, coverage, mutants and the cell ceiling.
+       simulations, the views, coverage, mutants and the cell count.
      - serious
      - Spares and revision ties stay off the tree (their flops' clocks are
        tied), and the leaf drivers are placed before the tree.

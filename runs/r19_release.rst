@@ -135,7 +135,7 @@ Against r15 (release 1.1)
      - 130.71 ps
      - 122.73 ps
    * - cells, final
-     - 64,000 at most
+     - about 32,000 (the limits file then set 64,000)
      - 72,442
      - 71,540
    * - cell area

@@ -44,7 +44,7 @@ The derivative against the stylus chip
      - 10
      - 10
    * - cells, synthesized / final
-     - 64,000 synthesized (derivative)
+     - about 32,000 (the limits file then set 64,000)
      - 58,877 / 71,540
      - 58,877 / 71,978
      - 68,723 / 84,212

@@ -80,7 +80,7 @@ overwritten the memories since the last report; cleared by ``rep_done``).
 ``afe_rx`` gives the solver ``skip_count``, ``win_abort`` and ``win_done``
 without the broadcast register stage, and ``baseline`` gives ``learned``.
 
-``solver`` to ``baseline``: ``pen_prev`` (the tip was found on either axis in
+``solver`` to ``baseline``: ``pen_prev`` (the tip was found on both axes in
 the last completed window).
 
 ``solver`` to ``host``: ``rep_valid``, ``rep_data[31:0]`` (one word each

@@ -78,7 +78,8 @@ Sweep skipping. When a word with ``frame`` set is at the head of the FIFO and
 the read side sees at least 4 words in the FIFO, the whole sweep that it starts
 is discarded: words are popped one per cycle without being issued, up to the
 next word with ``frame`` set. The sweep counter does not advance, and one
-``nco_skip`` pulse tells the slices to advance their NCOs by 64 steps, so the
+``nco_skip`` pulse, given as the frame word of the skipped sweep is dropped at
+the start of the skip, tells the slices to advance their NCOs by 64 steps, so the
 NCO phase stays what it would have been had the sweep been processed. The skip
 is counted in the window's report and in ``SKIP_COUNT``. The words of a skipped
 sweep are checked like issued ones, so a frame that comes early or late during
@@ -92,7 +93,8 @@ a mark of 6 overflowed about once a window, while a mark of 4 ran without an
 abort from 200 ppm up to 2% fast. A skip only sheds the three or so words that
 have built up, so at 200 ppm one sweep in about 160 is skipped (36 in 5,612
 stream sweeps in simulation). No window is lost, because a window is 256
-accepted sweeps.
+accepted sweeps. A wrong frame costs the read side one issue slot, so a skip
+can follow it even at the nominal rate.
 
 Overflow. When the write side finds the FIFO full, it drops words until the
 next word with ``frame`` set and writes that word with ``resync`` set. The read
@@ -106,12 +108,15 @@ It is raised by:
 
 * a word with ``resync`` set (overflow);
 * a word with ``frame`` set at any line other than 0 (wrong frame); this word
-  then starts sweep 0 of a new window;
+  then starts sweep 0 of a new window. A wrong frame aborts the window even
+  when the FIFO holds 4 words, and the sweep that it starts may then be
+  skipped;
 * a word without ``frame`` where line 0 is due (missing frame); words are then
   discarded up to the next word with ``frame`` set;
 * more than 8 ``core_clk`` cycles between the arrivals of two words at the
   read side inside a window (gap); words are then discarded up to the next word
-  with ``frame`` set;
+  with ``frame`` set. The gap is timed from the last arrival, so a stream that
+  stops inside a window aborts it without waiting for another word;
 * the start of a BIST run, and ``CONTROL.run`` cleared by the host; words are
   discarded while ``run`` is low or ``bist_active`` is high, and then up to the
   next word with ``frame`` set.
@@ -263,10 +268,11 @@ are unlearned. In the next window every line is written with
 in that window. Once line 63 is written the baselines are learned. The
 ``learned`` output gives the state at the start of the window's pass, so it
 reads 0 during and right after a learning pass, and it falls at once when BIST
-starts.
+starts. After an abort in the first lines of sweep 255 no pass may have
+started, and ``learned`` keeps its value until the next pass starts.
 
 Tracking. In sweep 255 of a learned window, for each line, using ``pen_prev``
-(the tip was found on either axis in the last completed window):
+(the tip was found on both axes in the last completed window):
 
 * ``pen_prev`` set: ``count = 0``, the baselines stay.
 * both ``|corr|`` below ``T``: for each electrode,
@@ -275,6 +281,9 @@ Tracking. In sweep 255 of a learned window, for each line, using ``pen_prev``
 * otherwise ``count = count + 1``; when it reaches 15, both baselines are set
   to ``mag << 8`` and ``count = 0``. A background that moved above the
   threshold is so learned again after 15 windows (3.7 ms) without a pen.
+  Such lines are found as the tip on their own axis only, so they do not set
+  ``pen_prev``. A pen is found on both axes at once, so its lines stay as
+  they are while it is there.
 
 ``BASE_RATE`` is in 1/256 counts per window. The default of 1 moves a baseline
 by at most 254 counts in 16 s, so a pen that approaches more slowly than that is

@@ -112,9 +112,10 @@ interrupt bit. The solver gets the low byte of ``WINDOW_COUNT`` as
 clears.
 
 ``STATUS`` bit 0 (running) is set by the first sample of a window
-(``smp_valid`` with ``smp_first``) and cleared by ``win_abort``. It is 0 after
-reset, after an abort and while ``CONTROL.run`` is 0 or BIST runs, since
-``afe_rx`` then issues nothing. Bit 1 is ``learned`` from the baseline unit,
+(``smp_valid`` with ``smp_first``). It is cleared by ``win_abort``, and held
+at 0 while ``CONTROL.run`` is 0 or ``bist_active`` is high, since ``afe_rx``
+then issues nothing. Both can start between windows, where no abort is
+raised. The bit is 0 after reset. Bit 1 is ``learned`` from the baseline unit,
 bit 2 is ``bist_active`` from ``bist_ctrl``, bit 3 is set while the trim queue
 holds a write, and bits 15:8 are ``REPORT_LEVEL`` divided by 8 and rounded
 down.

@@ -95,7 +95,10 @@ writes ``CONTROL.relearn`` after a hop.
 The ring's drive is below the tip's on purpose. If the ring passed the
 threshold first during an approach, its lines would count up without
 ``pen_prev`` and be relearned after 15 windows, together with the tip's
-signal on them.
+signal on them. The same holds for a tip found on one axis alone, since
+``pen_prev`` needs both. In every case the tip is found on both axes in the
+same window or on neither, but a pen held for 15 windows where only one axis
+finds it would be learned on that axis.
 
 Gain trims. The trims live in the baseline SRAM and have no reset value, so
 every case writes all 64 of them before the stream, as a host's calibration

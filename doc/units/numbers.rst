@@ -13,7 +13,7 @@ window's last sample at the pins.
    :header-rows: 1
 
    * - step
-     - cycles
+     - plan's budget (cycles)
    * - FIFO, bin pipeline and magnitude of line 63
      - 44
    * - register stage on the magnitude buses, correction and window capture
@@ -31,7 +31,10 @@ window's last sample at the pins.
 
 The plan had two fit engines and three iterations. One engine with two
 iterations (see the solver section) keeps the latency at about 1,200 cycles
-and saves some 7,000 cells. The measured figures are in the README's results table.
+and saves some 7,000 cells. The table is the plan's budget, and the measured
+steps differ. The Y windows, for example, reach the solver 23 to 25 cycles
+after the last sample (see the latency of the sample path), where the first
+two rows allow 64. The measured total is in the README's results table.
 
 Sum width. A sample is at most 2,047 in magnitude and the oscillator 511, so a
 product is below 2^20, and 256 sweeps give less than 2^28 per line. The sums

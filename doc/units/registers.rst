@@ -20,7 +20,8 @@ address is ignored. Every register takes its reset value while ``rst_n`` is low.
      - RO
      - 0
      - 0 running (set by the first sample of a window, cleared by a window
-       abort), 1 baselines learned, 2 BIST active, 3 trim write pending,
+       abort and held at 0 while ``CONTROL.run`` is 0 or BIST runs), 1
+       baselines learned, 2 BIST active, 3 trim write pending,
        15:8 reports held in the FIFO (``REPORT_LEVEL`` / 8, rounded down)
    * - 0x02
      - ``IRQ_STATUS``
@@ -175,9 +176,15 @@ Requests that meet:
      - the report of the completed window is written with its held settings,
        and the abort, if any, counts for the next window
    * - BIST started after the last sample of a window and before its report
-     - the report is dropped and counted if it falls due while the run lasts,
-       and is not written at all if the run starts before the window's last
-       lines are corrected (about 25 cycles after its last sample at the pins)
+     - The run starts when ``bist_active`` rises, at the fourth rising
+       ``core_clk`` edge after the falling TCK edge in Update-IR (the fifth
+       if the request synchronizer misses the first), so 3 to 5 cycles after
+       it. If that comes before the Y windows reach the solver, 23 to 25
+       ``core_clk`` cycles after the ``afe_clk`` edge that captures the
+       window's last sample, the report is not written at all. Otherwise a
+       report that falls due while the run lasts is dropped and counted. A
+       report already being written when the run starts is committed, sets
+       IRQ bit 0 and is lost with the FIFO's contents, uncounted.
    * - settings written during the last sweep or solve
      - used from the next window
    * - ``CONTROL.relearn`` during the last sweep

@@ -324,7 +324,7 @@ If ``rep_space`` is high when the report is due, the words leave on
 follows in the next cycle. If it is low, no word is sent and ``rep_done`` is
 pulsed alone, which the host counts as a dropped report. In both cases the
 window counts as completed: the filters keep their update, and ``pen_prev``
-becomes 1 when the tip was found on either axis and 0 otherwise. ``pen_prev``
+becomes 1 when the tip was found on both axes and 0 otherwise. ``pen_prev``
 is 0 after reset.
 
 A window abort applies to the window being received. The solver therefore

@@ -309,6 +309,18 @@ Runs
        write, unlearns the baselines and sets the memories-overwritten flag
        and interrupt, after which a learning window and a pen window follow.
      - 5, 20
+   * - ``background``
+     - The background case, all 19 windows bit for bit with their noise
+       floors. A step of 40 counts of the tip carrier on X lines 11 to 13,
+       with no pen, is found as the tip on X alone. It must be found in 1 to
+       15 windows and not in the last report, so the lines are learned again.
+     - 15
+   * - ``status``
+     - ``STATUS`` once the short case's stream stops after a window
+       (0x3), with ``CONTROL.run`` cleared between windows and set again
+       without a stream (0x2 both), and after two more windows while a BIST
+       run loaded between windows lasts (0x4) and after it (0x0).
+     -
 
 Review findings 6 to 9, 13 and 14 are about the layout, timing and scan
 stitching and are checked by the flow and the sign-off. Finding 18 asks for a
@@ -344,56 +356,63 @@ between the reports of windows 2 to 5, once the pen is at contact.
 Run times
 ~~~~~~~~~
 
-The seven runs must take under 40 s of CPU together. The ``afe`` run is the
+The runs should take under 40 s of CPU together, because the sign-off repeats
+them for gate-level simulation and for every mutant. The ``afe`` run is the
 longest, because the report FIFO fills only after 32 windows of 32,768
 cycles. For that reason it also carries the session case, whose windows
-would otherwise need a run of their own. The table gives each run's CPU time
-from ``signoff run --only design,bench`` on the RTL, on a machine with a load
-average of about 15. A second run of the check took 26.2 s in all. The same
-check on the bench before the session case took
-43 s, when the ``cases`` run still played five cases from reset and the
-``spi`` run replayed the workload for the settings hold. The ``afe`` row's
-simulated time includes the session's cut window, which was added after these
-CPU times were taken and costs 0.245 ms, about 2.5% of the run.
+would otherwise need a run of their own. The ``background`` run needs 19
+windows, since the relearn acts only after 15. The table gives each run's
+CPU time from ``signoff run --only lock,design,bench`` on the RTL of 63727f9,
+on an otherwise idle machine. The nine runs miss the 40 s by 0.3 s at six
+bins and by 18 s at eight, where every window demodulates two more bins.
 
 .. list-table::
    :header-rows: 1
 
    * - run
      - simulated
-     - CPU
+     - CPU, six bins
+     - CPU, eight bins
    * - ``workload``
      - 1.58 ms
-     - 2.1 s
+     - 2.4 s
+     - 3.1 s
    * - ``cases``
      - 1.60 ms
-     - 3.4 s
+     - 3.6 s
+     - 3.5 s
    * - ``spi``
      - 0.99 ms
-     - 2.1 s
+     - 1.1 s
+     - 2.4 s
    * - ``afe``
      - 10.00 ms
-     - 17.1 s
+     - 17.0 s
+     - 23.9 s
    * - ``resets``
      - 1.26 ms
-     - 2.3 s
+     - 1.5 s
+     - 2.4 s
    * - ``tap``
      - 0.72 ms
-     - 0.8 s
+     - 0.7 s
+     - 0.9 s
    * - ``bist``
      - 2.31 ms
-     - 4.3 s
+     - 4.0 s
+     - 5.9 s
+   * - ``background``
+     - 4.77 ms
+     - 8.1 s
+     - 13.7 s
+   * - ``status``
+     - 1.17 ms
+     - 2.0 s
+     - 2.5 s
    * - all
-     - 18.5 ms
-     - 32.1 s
-
-The cut window was measured on the working tree of 2026-12-25. The bench
-check of ``signoff run signoff/stylus.toml --only
-lock,design,bench,coverage,mutants -j 4`` took 26.9 s of CPU for the seven
-runs before it and 34.2 s after it, but the machine was loaded by other jobs
-and most runs grew by more than the ``afe`` run's 2.5%. Run one at a time,
-twice each, the ``afe`` run took 14.7 and 18.2 s before the cut window and
-15.2 and 16.5 s with it, so the cost is below what the load changes.
+     - 24.4 ms
+     - 40.3 s
+     - 58.2 s
 
 Other results of the same runs follow. A complete BIST run takes 3,599
 cycles from Update-IR to the memories-overwritten interrupt, and ``trst_n``
