@@ -426,6 +426,28 @@ Area is standard-cell area without the macros.
      - 71,978 final
      - 1,093,105
      - 59.0%
+   * - r36
+     - 63727f9, derivative, release run from an empty build folder
+     - GDS, whole sign-off (OPEN, the three pending rows with size)
+     - +0.455
+     - 0
+     - +0.066
+     - 0
+     - 0
+     - 84,679 final
+     - 1,276,459
+     - 58.8%
+   * - r37
+     - 63727f9, stylus chip, release run from an empty build folder
+     - GDS, whole sign-off (OPEN, the three pending rows with size)
+     - +0.605
+     - 0
+     - +0.062
+     - 0
+     - 0
+     - 72,192 final
+     - 1,097,832
+     - 59.2%
 
 Records: ``r01_eight_bins.rst``, ``r02_six_bins.rst``,
 ``r03_first_routed.rst``, ``r04_folded_booth.rst``, ``r05_make_signoff.rst``, ``r06_eco_margins.rst``
@@ -448,3 +470,6 @@ placement buffers and the leaf balance at 0.15 ns, ``r28_long_branches.rst``.
 The release runs of c92e8e6 on both chips, r32 and r33, and r34 and r35,
 the ECO again on their routed chips with the SRAM clock pins' setup
 uncertainty, are ``r32_release.rst``.
+The release runs of 63727f9 on both chips, r36 and r37, which carry the
+tracking rule and ``STATUS.running`` repairs and the planned size of 32,000
+cells, are ``r36_release.rst``.

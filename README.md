@@ -13,25 +13,27 @@ report FIFO), scan, March BIST and an IEEE 1149.1 TAP, and `core_clk` runs at
 
 ![Routed chip](runs/routed.png)
 
-The picture is the routed chip of run r19, the release run of 1.2: the pad
+The picture is the routed chip of run r37, the stylus chip's release run of 2.0: the pad
 ring, the L-shaped core with the south-east notch kept free, the bin macros
 in two columns facing their logic strips, the baseline SRAM at the elbow and
-the report FIFO under the north pads. The placed chip is below (r19's
-placement is r15's and r17's, byte for byte): cell density in grey, the
+the report FIFO under the north pads. The placed chip of r37 is below: cell density in grey, the
 macros dark, the spare clusters in red and the revision ties in blue.
 
-![Placed chip of r19](runs/placed.png)
+![Placed chip of r37](runs/placed.png)
 
-**Status: release 1.2, not signed off. RTL freeze is declared.** Release
-1.2 is commit c10fdf7 (run r19). It rebuilds the `core_clk` tree at its
-cause, keeps the tree's branches from crossing the SRAMs, and repairs the
-weak drivers on the worst paths. r19, `make signoff` of c10fdf7 from a clean
-checkout with the lock beside it, gave SIGNOFF OPEN with 28 checks passed
-and nothing open beyond 1.1's two rows, and it met every target of 1.2. The
-first release run, r17 on 2a2f341, had missed three of the clock tree's.
-SIGNOFF OPEN is not a sign-off. Release 1.1 (d7bbf8a) stays buildable.
-The eight-bin derivative `stylus_b8`, release 2.0, is in progress and not
-released (below).
+**Status: release 2.0, not signed off.** Release 2.0 is commit 63727f9
+(tag `release-2.0`, runs r36 and r37). It is the first release of the
+eight-bin derivative `stylus_b8` and a new layout of the stylus chip, both
+with two repairs of the RTL: `pen_prev` is set only when the tip is found on
+both axes, so a tip-carrier background above the threshold on one axis is
+learned again after 15 windows, and `STATUS.running` is 0 while
+`CONTROL.run` is 0 or BIST runs. r36 (`make CHIP=stylus_b8 signoff`) and r37
+(`make signoff`), each in a fresh clone of 63727f9 with an empty build folder
+and the lock beside it, gave SIGNOFF OPEN with 27 checks passed and only the
+pending rows open (size, pad capacitance, the `routing:top_layer` tool row),
+and met every target of the release but the size. SIGNOFF OPEN is not a
+sign-off. Releases 1.0 (fe107ae), 1.1 (d7bbf8a) and 1.2 (c10fdf7) stay
+buildable from their commits.
 
 The RTL is frozen as of 417a572, with the outline of the floorplan section of
 the specification, which gives 51.7% utilization at the floorplan before the
@@ -41,67 +43,39 @@ of `tap`, keeps the design's function. Release 1.0 stays buildable from its
 commit, fe107ae, and release 1.1 from d7bbf8a, from which a metal-only
 revision of 1.1 starts.
 
-## Release 2.0: the eight-bin derivative (not released yet)
+## Release 2.0
 
-The derivative `stylus_b8` is the stylus chip's RTL with `NUM_BINS` at 8,
-so it carries the ten SRAM macros of the requirements, on an outline of its
-own (2,520 x 2,745 um, 52% over the L at the floorplan). It has the same
-pads, clocks, modes, constraints and test, and builds with `make
-CHIP=stylus_b8` into `build/stylus_b8/` (see Building). The specification's
-section on the eight-bin derivative gives its plan. Stylus 1.2 stays a
-product and stays buildable, and `make signoff` still builds and signs off
-the stylus chip (r22 below).
+| | |
+|---|---|
+| commit | 63727f9 (tag `release-2.0`) |
+| runs | r36, `make CHIP=stylus_b8 signoff`, 276 minutes, and r37, `make signoff`, 202 minutes, side by side in fresh clones with empty build folders and the lock beside them, 8 threads each, exit 0, 12 of 12 steps and 10 of 10 own checks (`runs/r36_release.rst`) |
+| result | `SIGNOFF OPEN stylus_b8 (not signed off): 27 passed; open: size, routing, electrical; not applicable: frozen, rebuilt, levels, record`, and the same line for `stylus` |
+| signed off | no: SIGNOFF OPEN is not a sign-off, and the size, pad capacitance and `routing:top_layer` rows stay open |
+| what changed | the derivative `stylus_b8` (eight bins, ten SRAM macros, its own outline of 2,520 x 2,745 um); `pen_prev` from the tip on both axes; `STATUS.running` cleared while `CONTROL.run` is 0 or BIST runs; the SRAM clock pins keep `core_clk`'s setup uncertainty in repair (900ca34); bench runs `background` and `status`; limits with the planned 32,000 cells |
 
-Release 2.0 has not been made. Its release run r32, `make CHIP=stylus_b8
-signoff` of c92e8e6 in a fresh clone with an empty build folder and the lock
-beside it (190 minutes on 8 threads, exit 0), gave
-
-    SIGNOFF OPEN stylus_b8 (not signed off): 28 passed; open: routing,
-    electrical; not applicable: frozen, rebuilt, levels, record
-
-with only the two pending rows open (the six pads' capacitance, and the
-`routing:top_layer` tool row), every view built and read back, the scan
-shift simulation and all 10 own checks passed. It met every target of the
-release but one: setup at the slow corner is +0.299 ns in func, bist and
-tap against +0.30 ns, from BIST's `bist_active` register to a byte mask of
-bin 1's SRAM. The skew that r26 missed is 0.307 ns. The repair sessions
-had timed every SRAM input without setup uncertainty, because the 0.12 ns
-of hold uncertainty that they put on the SRAMs' clock pins replaced the
-clock's for both checks, so the ECO read the path at +0.35 ns. 900ca34
-gives the pins their setup uncertainty back. r34, the ECO of 900ca34 on
-r32's routed database (a development run), gave the same result line with
-setup +0.348 ns and every other figure as in r32, so on that chip every
-target of the release is met. r33, `make signoff` of c92e8e6 beside r32,
-gave r19's result line and met every target of 1.2 (it is r31's chip,
-figure by figure), and r35, the ECO of 900ca34 on r33's chip, equals r33
-figure by figure. The change reaches the tree stage and global route of
-both chips, so the release runs of both chips are to be made again on it.
-The derivative keeps the stylus IDCODE, because the TAP test of the bench reads
-the stylus chip's BSDL and IDCODE at both bin counts. Every figure in the
-table is from a run of c92e8e6 but r19's; the runs are recorded in
-`runs/r32_release.rst`.
-
-| figure | chip | stylus r19 (1.2) | stylus_b8 r32 (release run of c92e8e6) | stylus r33 (release run of c92e8e6) |
+| figure | target | stylus r19 (1.2) | stylus r37 | stylus_b8 r36 |
 |---|---|---|---|---|
-| macros | both | 8 | 10 | 8 |
-| cells, synthesized / final | both | 58,877 / 71,540 | 68,723 / 84,748 | 58,877 / 71,978 |
-| cell area | both | 1,085,476 um2 | 1,276,828 um2 | 1,093,105 um2 |
-| die / core box | both | 6,098,400 / 3,048,192 um2 | 6,917,400 / 3,633,336 um2 | 6,098,400 / 3,048,192 um2 |
-| utilization over the L, floorplan with spares / routed | both | 52.2% / 58.7% | 51.9% / 58.8% | 52.2% / 59.0% |
-| wire length | both | 3.568 m | 4.335 m | 3.576 m |
-| setup, slow corner, func (target +0.30 ns) | both | +0.511 ns | +0.299 ns (missed by 0.001 ns; capture +0.472 ns) | +0.581 ns |
-| hold, fast corner (target +0.04 ns) | both | +0.066 ns | +0.047 ns (shift; func +0.061 ns) | +0.063 ns |
-| SRAM input hold, fast corner, own check (target 0.10 ns) | both | 0.111 ns | 0.133 ns | 0.118 ns |
-| `core_clk` insertion, slow, own check (target 2.0 ns) | both | 1.605 to 1.909 ns | 1.615 to 1.922 ns | 1.629 to 1.930 ns |
-| `core_clk` skew, slow, own check (target 0.35 ns) | both | 0.303 ns | 0.307 ns | 0.301 ns |
-| ECO skew buffers (at most 20) | both | 20 | 20 | 20 |
-| clock slew (150 ps) | both | 122.7 ps | 118.7 ps | 121.8 ps |
-| clock power, workload power (sign-off) | both | 19.92 mW, 78.25 mW | 24.63 mW, 99.98 mW | 20.54 mW, 79.04 mW |
-| IR drop at the workload (1.6%) | both | 0.903% | 1.099% | 0.941% |
-| own power check, workload / BIST on all macros | both | 82.559 / 67.087 mW | 106.129 / 82.926 mW | 83.340 / 67.831 mW |
-| chains | both | 1,197 / 1,198 flops | 1,377 / 1,378 flops | 1,197 / 1,198 flops |
-| report latency (2,048 cycles) | both | 1,154 cycles | 1,154 cycles | 1,154 cycles |
-| BIST status through the TAP pins | both | 0x1FF, 9 bits | 0x7FF, 11 bits | 0x1FF, 9 bits |
+| setup, slow corner | +0.30 ns | +0.511 ns | +0.605 ns | +0.455 ns |
+| hold, fast corner | +0.04 ns | +0.066 ns | +0.062 ns | +0.066 ns |
+| SRAM input hold, own check | 0.10 ns | 0.111 ns | 0.132 ns | 0.123 ns |
+| `core_clk` insertion, slow, own check | 2.0 ns | 1.605 to 1.909 ns | 1.649 to 1.964 ns | 1.616 to 1.902 ns |
+| `core_clk` skew, slow, own check | 0.35 ns | 0.303 ns | 0.315 ns | 0.286 ns |
+| ECO skew buffers | at most 20 | 20 | 20 | 0 |
+| clock slew | 150 ps | 122.7 ps | 119.9 ps | 120.0 ps |
+| workload power, sign-off; IR drop (1.6%) | | 78.25 mW, 0.903% | 80.23 mW, 0.954% | 100.07 mW, 1.043% |
+| own power check, workload / BIST | | 82.559 / 67.087 mW | 84.524 / 68.910 mW | 106.205 / 83.162 mW |
+| cells, synthesized (counted by the size check) / final | about 32,000, at most 48,000 counted | 58,877 / 71,540 | 58,867 (57,127) / 72,192, missed | 68,761 (66,779) / 84,679, missed |
+| utilization over the L, routed; wire length | | 58.7%, 3.568 m | 59.2%, 3.509 m | 58.8%, 4.321 m |
+
+The reports of the four locked cases did not change with the tracking rule at
+either bin count, because the tip is found on both axes in the same window or
+on neither in each of them. The derivative keeps the stylus IDCODE, because
+the TAP test of the bench reads the stylus chip's BSDL and IDCODE at both bin
+counts. The pictures `runs/routed.png`, `runs/placed.png`,
+`runs/clock_tree.png`, `runs/stylus_b8_routed.png` and
+`runs/stylus_b8_placed.png` are from r37 and r36, and the worst paths are in
+`runs/r37_paths.txt` and `runs/r36_paths.txt`. The ECO scripts and edit lists
+of the metal-only revision run at 1.1 (d7bbf8a) and are not run on 2.0.
 
 The records of the derivative's earlier runs are `runs/r20_derivative_dev.rst`,
 `runs/r21_derivative_first.rst`, `runs/r22_stylus_rerun.rst`,
@@ -201,14 +175,14 @@ commit c10fdf7), unless a row says otherwise. Release 1.1's figures are in
 |---|---|---|
 | clock | 7.5 ns (133.33 MHz), every mode at both corners | setup +0.511 ns at the slow corner (func, capture, bist and tap), +1.637 ns at the fast corner; shift +2.236 ns |
 | hold | every mode at both corners, shift included | +0.066 ns at the fast corner in every mode, +0.237 ns at the slow corner |
-| cells | about 32,000 (ceiling 64,000) | 58,877 synthesized with six bins, 71,540 in the final netlist with 980 spare cells |
+| cells | about 32,000; the size check allows 48,000 counted | missed: 58,877 synthesized with six bins, 71,540 in the final netlist with 980 spare cells (r37: 58,867, 57,127 counted, pending row) |
 | bins | 6 to 10, planned 8 | 6 (r01, r02) |
 | utilization over the L-shaped core | 52% at RTL freeze | 51.7% at the floorplan (r05), 52.2% with the spare cells, 54.9% placed, 58.7% routed |
 | throughput | one solution per window, at most 32,768 cycles | 32,767.7 cycles (bench `workload`) |
 | report latency | at most 2,048 cycles | 1,154 cycles (bench `workload`) |
 | IR drop | 1.6% at the heavier workload | 0.903% (10.8 mV) at 78.3 mW |
 | heavier workload | the pen workload or BIST | pen workload 82.559 mW against BIST 67.087 mW (own check, typical corner) |
-| bench | all runs pass | 7 of 7 on RTL; the sign-off's gate-level check 14 of 14; 56 of 56 at gate level in the verification unit's own runs (7 runs, 4 starts, both netlists, before r15) |
+| bench | all runs pass | 7 of 7 on RTL (9 of 9 with `background` and `status` at 63727f9); the sign-off's gate-level check 14 of 14; 56 of 56 at gate level in the verification unit's own runs (7 runs, 4 starts, both netlists, before r15) |
 | coverage | 90% lines and branches | 98.3% lines, 95.7% branches |
 | mutants | 85% of 30, 70% of 20 in control logic | 86.7% (26 of 30) and 90.0% (18 of 20) |
 | LVS, antennas, routing opens and shorts | clean | clean |
