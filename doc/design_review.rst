@@ -133,9 +133,12 @@ Second review and later changes
      - A line that stays above the threshold without a pen for 15 windows
        is learned again, and a pen is a tip found on both axes, so lines
        found as the tip on one axis alone count up too; an aborted window
-       writes no baseline; ``CONTROL.relearn`` learns all lines at once.
+       writes no baseline. A background above the threshold on both axes at
+       once is kept as a pen, so the host writes ``CONTROL.relearn``, which
+       learns all lines at once, after it changes ``FREQ[0]`` or ``FREQ[1]``.
      - ``background`` (a step on three X lines, learned again after 15
-       windows); ``afe`` (the session's carrier hop)
+       windows); ``afe`` (the session's carrier hop). Not covered: no run has
+       a background on both axes, and none writes ``CONTROL.relearn``.
    * - 16
      - A wrong frame in the last sweep leaves the solver and the settings
        hold without a defined end.

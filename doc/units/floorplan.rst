@@ -59,14 +59,14 @@ target.
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen as it stands since commit 417a572, the last change to any
-RTL file. From now on an RTL change needs a reason from a report, a review or
-a failing test. The outline above is the one that gives 52% on the frozen
-design. Its synthesis, with the Booth stage folded into its units (ec3a35c),
-has 57,593 cells of 908,454 um2 once the 1,679 synthesis buffers are removed.
-With the macros' 402,912 um2 that is 51.7% of the L-shaped core's 2,536,304 um2
-at the floorplan (runs r04 and r05). Placement with the scan chains and repair
-brings it to 53.4% (63,470 cells, 952,431 um2, run r05).
+The RTL is frozen since commit 417a572. From then on an RTL change needs a
+reason from a report, a review or a failing test. The outline above is the one
+that gives 52% on the frozen design. Its synthesis, with the Booth stage folded
+into its units (ec3a35c), has 57,593 cells of 908,454 um2 once the 1,679
+synthesis buffers are removed. With the macros' 402,912 um2 that is 51.7% of
+the L-shaped core's 2,536,304 um2 at the floorplan (runs r04 and r05).
+Placement with the scan chains and repair brings it to 53.4% (63,470 cells,
+952,431 um2, run r05).
 
 .. list-table::
    :header-rows: 1

@@ -280,10 +280,12 @@ Tracking. In sweep 255 of a learned window, for each line, using ``pen_prev``
   unsigned bits, and ``count = 0``.
 * otherwise ``count = count + 1``; when it reaches 15, both baselines are set
   to ``mag << 8`` and ``count = 0``. A background that moved above the
-  threshold is so learned again after 15 windows (3.7 ms) without a pen.
-  Such lines are found as the tip on their own axis only, so they do not set
-  ``pen_prev``. A pen is found on both axes at once, so its lines stay as
-  they are while it is there.
+  threshold on one axis is so learned again after 15 windows (3.7 ms)
+  without a pen. Such lines are found as the tip on their own axis only, so
+  they do not set ``pen_prev``. A pen is found on both axes at once, so its
+  lines stay as they are while it is there. A background that rises above
+  the threshold on both axes at once is taken for a pen in the same way, and
+  stays until ``CONTROL.relearn``.
 
 ``BASE_RATE`` is in 1/256 counts per window. The default of 1 moves a baseline
 by at most 254 counts in 16 s, so a pen that approaches more slowly than that is

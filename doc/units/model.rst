@@ -89,8 +89,8 @@ within a few microseconds they rise to as much as 91 counts, because the fast
 change of amplitude spreads the carriers into the other bins.
 
 The background has the same amplitude and phase at any carrier word, so a hop
-needs no relearning in the model. A real panel may differ, and the host then
-writes ``CONTROL.relearn`` after a hop.
+needs no relearning in the model. A real panel may differ, which is why the
+host writes ``CONTROL.relearn`` after a hop (section Registers).
 
 The ring's drive is below the tip's on purpose. If the ring passed the
 threshold first during an approach, its lines would count up without

@@ -39,7 +39,8 @@ address is ignored. Every register takes its reset value while ``rst_n`` is low.
      - RW
      - 0x1
      - 0 run, 1 relearn baselines (reads 0), 2 empty the report FIFO
-       (reads 0)
+       (reads 0). The host writes relearn after it changes ``FREQ[0]`` or
+       ``FREQ[1]``.
    * - 0x05
      - ``THRESH_MIN``
      - RW

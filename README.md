@@ -38,10 +38,11 @@ buildable from their commits.
 The RTL is frozen as of 417a572, with the outline of the floorplan section of
 the specification, which gives 51.7% utilization at the floorplan before the
 spare cells and 52.2% with them. An RTL change now needs a reason from a
-report, a review or a failing test; the one since, the metal revision field
-of `tap`, keeps the design's function. Release 1.0 stays buildable from its
-commit, fe107ae, and release 1.1 from d7bbf8a, from which a metal-only
-revision of 1.1 starts.
+report, a review or a failing test; the changes since are the metal revision
+field of `tap`, the bin count set by a define for the eight-bin derivative
+(the stylus netlist stays as it was), and the two repairs of release 2.0
+above, which change the function. A metal-only revision of 1.1 starts from
+d7bbf8a.
 
 ## Release 2.0
 
