@@ -227,11 +227,13 @@ row in `signoff/pending`. Its routing check counts the 34 signal ports as
 wiring above Metal5, because each port is its bond pad on TopMetal2, as on
 any chip with a pad ring. Two goals in `signoff/stylus.common.toml` stand in
 for it: the routed signal wire on TopMetal1 and TopMetal2 must be 0 um,
-which r11, r12, r15, r17, r19 and r25 met. The row was tried again with
-`signoff` 1.6d on r09's routed chip, on 2026-12-25 on r11's, on 2026-12-26 in
-r15, r17 and r19, in r24 and r25, and on 2026-12-27 by `signoff run --only
-routing` on r25's final chip, and still counts the bond pads (`34 nets above
-Metal5: afe_clk on TopMetal2 at 105.000 1210.000 um, ...`).
+which r11, r12, r15, r17, r19, r25, r36 and r37 met. The row was tried again
+with `signoff` 1.6d on r09's routed chip, on 2026-12-25 on r11's, on
+2026-12-26 in r15, r17 and r19, in r24 and r25, on 2026-12-27 by `signoff run
+--only routing` on r25's final chip, in r36 and r37, and on 2026-12-29 by
+`signoff run --only routing` on r37's final chip (6113739's tree, 212 s), and
+still counts the bond pads (`34 nets above Metal5: afe_clk on TopMetal2 at
+105.000 1210.000 um, ...`).
 
 ## Building
 
