@@ -150,7 +150,7 @@ endef
 	$(MAKE) --no-print-directory CHIP=stylus_b8 $*
 
 ci:
-	$(call steps,check-model check-bsdl bench place check-constraints check-floorplan early \
+	$(call steps,check-model check-bsdl check-antenna-cases bench place check-constraints check-floorplan early \
 	  check-bsdl-b8 bench-b8 place-b8 check-constraints-b8 check-floorplan-b8 early-b8,ci)
 
 include flow/backend.mk

@@ -19,8 +19,8 @@ endef
 $(eval $(call inputs,scan,$(SETTINGS) flow/scan_stitch.tcl))
 $(eval $(call inputs,cts,$(SETTINGS) $(MODE_SDC) flow/cts.tcl flow/repair_mode.tcl flow/sram_hold.tcl flow/data_slew.tcl))
 $(eval $(call inputs,groute,$(SETTINGS) $(MODE_SDC) flow/route.tcl flow/clock_balance.tcl flow/repair_mode.tcl flow/sram_hold.tcl flow/data_slew.tcl))
-$(eval $(call inputs,route,$(SETTINGS) $(SDC) flow/route.tcl))
-$(eval $(call inputs,eco,$(SETTINGS) $(MODE_SDC) flow/eco.tcl flow/clock_balance.tcl flow/clock_slew.tcl flow/sram_hold.tcl))
+$(eval $(call inputs,route,$(SETTINGS) $(SDC) flow/route.tcl flow/macro_diodes.tcl))
+$(eval $(call inputs,eco,$(SETTINGS) $(MODE_SDC) flow/eco.tcl flow/clock_balance.tcl flow/clock_slew.tcl flow/sram_hold.tcl flow/macro_diodes.tcl))
 $(eval $(call inputs,finish,$(SETTINGS) flow/finish.tcl flow/finish_fill.drc))
 
 # Scan chains in placement order, after global placement

@@ -11,6 +11,7 @@ set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_sdc constraints/$mode.sdc
 source flow/sram_hold.tcl
+source flow/macro_diodes.tcl
 
 set_kit_rc
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -331,28 +332,6 @@ proc repair_limits {} {
   puts "eco: [dict size $drivers] drivers of pins over a limit, $sized sized up, $buffered inputs buffered, [dict size $macro_outputs] of them SRAM outputs"
 }
 
-# A place beside a pin, in microns: at the pin, or for an SRAM's pin just
-# outside the macro's halo on the edge that carries it (the bottom edge, or
-# the top one where the macro is mirrored)
-proc pin_side {iterm} {
-  global block macro_halo
-  set dbu [$block getDbUnitsPerMicron]
-  set box [$iterm getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-  set inst [$iterm getInst]
-  if {[[$inst getMaster] isBlock]} {
-    set macro [$inst getBBox]
-    set gap [expr {$macro_halo + 2.0}]
-    if {$y - [$macro yMin] / double($dbu) < [$macro yMax] / double($dbu) - $y} {
-      set y [expr {[$macro yMin] / double($dbu) - $gap - 4.0}]
-    } else {
-      set y [expr {[$macro yMax] / double($dbu) + $gap}]
-    }
-  }
-  return [list $x $y]
-}
-
 # Hold left by the repair
 # repair_timing -hold leaves an endpoint or two a few picoseconds short in
 # some rounds (RSZ-0064). Each endpoint under the release's 0.04 ns gets a
@@ -383,6 +362,10 @@ set hold_cells 0
 repair_limits
 repair_limits
 repair_hold_left
+
+# Antenna diodes at the SRAMs for the pins and gates that the repair moved
+# or added (flow/macro_diodes.tcl)
+macro_diodes $diode
 
 # A mode that needed nothing leaves the database as it was. Pin swaps and
 # removed buffers change no master, so the nets' pins are compared too.

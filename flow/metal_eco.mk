@@ -33,7 +33,7 @@ metal-eco-signoff: $(ECO_OUT)/final.gds
 # The hand-off views are not written for an ECO here.
 ECO_FLIPS ?=
 ECO_CHECKS := check-fourstate check-gate check-utilization check-clocks-slow check-clocks-fast \
-  check-topmetal2 check-power check-bsdl-layout
+  check-topmetal2 check-antenna-gds check-power check-bsdl-layout
 
 metal-eco-checks: B := $(ECO_OUT)
 metal-eco-checks: export FINAL_NETLIST := $(ECO_OUT)/final.v

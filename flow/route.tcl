@@ -15,6 +15,7 @@ foreach sdc $sdc_files {
   read_sdc $sdc
 }
 source flow/sram_hold.tcl
+source flow/macro_diodes.tcl
 
 set_kit_rc
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -145,6 +146,15 @@ if {$step eq "global"} {
   if {$wns < $wns_limit} {
     error "route: setup WNS $wns ns at global route, below $wns_limit ns"
   }
+
+  # Antenna diodes at the SRAMs (flow/macro_diodes.tcl), after the last
+  # repair of the global-route stage, with their wires routed globally
+  global_route -start_incremental
+  macro_diodes $diode
+  place_new_cells
+  check_placement -verbose
+  global_connect
+  global_route -end_incremental -congestion_report_file $report_dir/route_diodes_congestion.rpt
 
   # Detailed routing
   detailed_route \

@@ -12,11 +12,13 @@ CHECK_TIMEOUT := timeout 1500
 $(B)/final.v $(B)/final.odb: $(B)/final.gds ;
 
 .PHONY: checks check-fourstate-rtl check-fourstate check-gate check-utilization \
-  check-clocks-slow check-clocks-fast check-sram-hold check-topmetal2 check-power check-bsdl-layout
+  check-clocks-slow check-clocks-fast check-sram-hold check-topmetal2 check-antenna-gds check-power \
+  check-bsdl-layout check-antenna-cases
 
 checks:
 	$(call steps,check-fourstate-rtl check-fourstate check-gate check-utilization \
-	  check-clocks-slow check-clocks-fast check-sram-hold check-topmetal2 check-power check-bsdl-layout,checks)
+	  check-clocks-slow check-clocks-fast check-sram-hold check-topmetal2 check-antenna-gds check-power \
+	  check-bsdl-layout,checks)
 
 # Four-state simulation after reset
 check-fourstate-rtl:
@@ -58,6 +60,19 @@ check-topmetal2: $(FINAL_GDS)
 	@mkdir -p $(CHECK_LOGS)
 	$(CHECK_TIMEOUT) $(KLAYOUT_PYTHON) signoff/checks/topmetal2_spacing.py $(FINAL_GDS) 2>&1 \
 	  | tee $(CHECK_LOGS)/topmetal2.log
+
+# Cumulative antenna ratios on the GDS with the macros' own metal and gates,
+# by a strict copy of the kit's deck (half an hour or more on the full chip)
+TOP := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["top"])')
+check-antenna-gds: $(FINAL_GDS)
+	@mkdir -p $(CHECK_LOGS)
+	python3 signoff/checks/antenna_gds.py --gds $(FINAL_GDS) --top $(TOP) --work $(CHECKS_BUILD)/antenna \
+	  --threads 8 --timeout 5400 2>&1 | tee $(CHECK_LOGS)/antenna_gds.log
+
+# The strict antenna check on three small layouts: two that it must fail and
+# one that it must pass
+check-antenna-cases:
+	ANTENNA_WORK=$(CHECKS_BUILD)/antenna_cases tests/antenna/run.sh
 
 # Pen workload against BIST on all macros
 check-power: $(FINAL_NETLIST) $(FINAL_DB)

@@ -337,6 +337,20 @@ since global-route parasitics read about half a nanosecond worse than the
 extracted ones. Antennas left by the detailed router get diodes and another
 routing pass, three rounds at most.
 
+Before detailed routing, ``flow/macro_diodes.tcl`` gives every signal input
+of an SRAM an ``sg13g2_antennanp`` just outside the macro's halo on its pin
+edge, and every gate input that an SRAM output drives one beside that gate.
+The router's antenna check reads the SRAMs from their abstracts and does not
+see the wires inside them, which take a share of the kit's cumulative limit
+of 200 on each input, so a net that it passes can break the rule in the GDS
+(project checks section). A diode protects a gate only from the first
+metal that joins them, hence its place beside the pin rather than anywhere
+on the net. The diodes are named after their pins (``macro_diode_`` and the
+pin's instance and name), only they move while the placer legalizes them,
+and their nets are routed globally again before the detailed router starts.
+In a trial on r38's placed database (the stylus chip) the script placed
+2,564 diodes, each 17.3 um at most from its spot.
+
 Finishing
 ~~~~~~~~~
 
@@ -462,9 +476,12 @@ and no net leaves the database as it is. Otherwise only new and resized cells
 move, because the others are locked while the placer legalizes. Every net
 whose pins changed or whose cells moved loses its wires and is routed again.
 So do the nets of the SRAMs and pads, because the router leaves diagonal jogs
-at their off-grid pins and refuses to read them back (DRT-1010). The antenna
-rounds follow as in routing, and the session extracts the parasitics again
-for the next one.
+at their off-grid pins and refuses to read them back (DRT-1010). Before the
+placer runs, the SRAMs' diodes are brought up to date as in routing: a pin
+that a new buffer now drives takes its diode to the new net, a new gate on
+an SRAM output gets one, and a diode whose gate no longer hangs on an SRAM
+output is removed. The antenna rounds follow as in routing, and the session
+extracts the parasitics again for the next one.
 
 Before the first round, ``flow/clock_slew.tcl`` times the routed chip at the
 typical corner on the nominal extraction, as the sign-off times clock slew,

@@ -13,8 +13,8 @@ end section).
 
 Each script prints one line that starts with its name and PASS or FAIL, and
 exits with an error when it fails. A missing tool or input file, a build
-error, a line it cannot read, a crash or a time-out (25 minutes) is a
-failure too.
+error, a line it cannot read, a crash or a time-out (25 minutes, 90 for the
+antenna check on the GDS) is a failure too.
 
 .. list-table::
    :header-rows: 1
@@ -52,6 +52,17 @@ failure too.
    * - ``check-topmetal2``
      - ``signoff/checks/topmetal2_spacing.py``
      - two TopMetal2 shapes break the kit's TM2.bR
+   * - ``check-antenna-gds``
+     - ``signoff/checks/antenna_gds.py``
+     - a gate of the final GDS, those inside the SRAMs included, is over the
+       kit's cumulative antenna limit (200 for metal, 20 for vias) with only
+       the diodes that join it on that layer or a lower one counted, or the
+       kit's deck no longer has the lines that the strict copy changes
+   * - ``check-antenna-cases``
+     - ``tests/antenna/run.sh``
+     - the antenna check does not fail on the two small layouts of
+       ``tests/cases/antenna/make_cases.py`` that break the limit, or does
+       not pass the one that keeps it (in ``make ci``)
    * - ``check-power``
      - ``tests/gate/power.sh``
      - the sign-off's ``[power]`` workload, from the configuration or the
@@ -160,6 +171,41 @@ projected run of more than 50 um, which is the kit's TM2.bR. We measure with
 shielding off. A wide line is in both layers of the check, and with KLayout's
 default shielding, which the kit's deck keeps, its own edge hides a wide
 neighbour, and two 6 um lines 3 um apart gave no marker in a trial.
+
+Antennas on the GDS
+~~~~~~~~~~~~~~~~~~~
+
+The router's antenna check reads the SRAMs from their abstracts. These give
+each input pin's gate area and the metal on the pin's own layer, but not the
+wires inside the macro on other layers, so a net into an SRAM can break the
+kit's cumulative rule in the GDS while the check passes it. The sign-off
+passed the stylus chip that a0e7f21 builds, although this check's rule, run
+on its GDS, found ``A_BIST_ADDR[0]`` of the baseline SRAM at 228 on Metal4.
+The kit's KLayout antenna deck counts the macros' metal and gates, but it
+takes a net with any diode or driver on it as protected, even where that
+diode joins the gate only through a higher metal than the wire that
+collects the charge.
+
+``antenna_gds.py`` therefore writes a copy of the kit's deck into its work
+folder at run time and changes three of its lines: the net-wide diode flag
+is 0 for every net, so every gate is held to the limits without a diode
+(Ant.b for metals, Ant.d for vias), and each layer's share of a gate's ratio
+is 0 where a diode of more than 0.16 um2 is joined to the gate through that
+layer or a lower one. A line of the kit's deck that is missing or found more
+than once stops the check. KLayout then reads the final GDS with 8 threads,
+which takes half an hour or more on the full chip, and the script reads
+every marker of the report: it lists each gate with the first rule that it
+breaks and its largest cumulative ratio, in the coordinates of the cell that
+holds the gate, and fails on any marker. A report without the rules'
+categories, or with a value that it cannot read, fails too. The limit is the
+technology's 200 with no allowance.
+
+The three small layouts of ``tests/cases/antenna/make_cases.py`` each hold
+one gate of 0.2 um2 with a 100 um Metal1 wire on its poly (a ratio of 500)
+and a 1 um2 n-diffusion diode. The check fails the layout whose diode is not
+connected and the one whose diode joins the wire only through Metal2, which
+the kit's own deck passes, and passes the one whose diode joins on Metal1.
+``make ci`` runs them.
 
 Power of the two workloads
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
