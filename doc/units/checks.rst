@@ -61,7 +61,7 @@ antenna check on the GDS) is a failure too.
    * - ``check-antenna-cases``
      - ``tests/antenna/run.sh``
      - the antenna check does not fail on the two small layouts of
-       ``tests/cases/antenna/make_cases.py`` that break the limit, or does
+       ``tests/cases/antenna_layouts.py`` that break the limit, or does
        not pass the one that keeps it (in ``make ci``)
    * - ``check-power``
      - ``tests/gate/power.sh``
@@ -200,7 +200,7 @@ holds the gate, and fails on any marker. A report without the rules'
 categories, or with a value that it cannot read, fails too. The limit is the
 technology's 200 with no allowance.
 
-The three small layouts of ``tests/cases/antenna/make_cases.py`` each hold
+The three small layouts of ``tests/cases/antenna_layouts.py`` each hold
 one gate of 0.2 um2 with a 100 um Metal1 wire on its poly (a ratio of 500)
 and a 1 um2 n-diffusion diode. The check fails the layout whose diode is not
 connected and the one whose diode joins the wire only through Metal2, which

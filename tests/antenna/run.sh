@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # The strict antenna check (signoff/checks/antenna_gds.py) on three small
-# layouts from tests/cases/antenna/make_cases.py: it must fail on the gate
+# layouts from tests/cases/antenna_layouts.py: it must fail on the gate
 # without a diode and on the gate whose diode joins only through Metal2, and
 # pass on the gate whose diode joins on Metal1.
 set -uo pipefail
@@ -8,7 +8,7 @@ cd "$(dirname "$0")/../.."
 work=${ANTENNA_WORK:-build/scripts/antenna_cases}
 rm -rf "$work"
 mkdir -p "$work"
-"${PYTHON_EXE:-python3}" tests/cases/antenna/make_cases.py "$work" || { echo "ANTENNA CASES FAIL: the cases were not written"; exit 1; }
+"${PYTHON_EXE:-python3}" tests/cases/antenna_layouts.py "$work" || { echo "ANTENNA CASES FAIL: the cases were not written"; exit 1; }
 
 passed=0
 failed=0

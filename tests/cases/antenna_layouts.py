@@ -11,7 +11,7 @@ limit of 200, and an n-diffusion diode of 1 um2:
 - protected.gds: the diode joins the wire on Metal1. The check must pass.
 
 Layers are the kit's GDS numbers for Activ, GatPoly, Cont, Metal1, Via1 and
-Metal2. Usage: make_cases.py OUTPUT_FOLDER (run with a Python that has the
+Metal2. Usage: antenna_layouts.py OUTPUT_FOLDER (run with a Python that has the
 klayout module).
 """
 import os
