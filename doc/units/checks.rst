@@ -178,9 +178,8 @@ Antennas on the GDS
 The router's antenna check reads the SRAMs from their abstracts. These give
 each input pin's gate area and the metal on the pin's own layer, but not the
 wires inside the macro on other layers, so a net into an SRAM can break the
-kit's cumulative rule in the GDS while the check passes it. The sign-off
-passed the stylus chip that a0e7f21 builds, although this check's rule, run
-on its GDS, found ``A_BIST_ADDR[0]`` of the baseline SRAM at 228 on Metal4.
+kit's cumulative rule in the GDS while the check passes it. The sign-off's
+antenna check does not show such a net either.
 The kit's KLayout antenna deck counts the macros' metal and gates, but it
 takes a net with any diode or driver on it as protected, even where that
 diode joins the gate only through a higher metal than the wire that
