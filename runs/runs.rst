@@ -472,4 +472,5 @@ the ECO again on their routed chips with the SRAM clock pins' setup
 uncertainty, are ``r32_release.rst``.
 The release runs of 63727f9 on both chips, r36 and r37, which carry the
 tracking rule and ``STATUS.running`` repairs and the planned size of 32,000
-cells, are ``r36_release.rst``.
+cells, are ``r36_release.rst``. r38 and r39, with antenna diodes at the
+SRAMs and the antenna check on the GDS, are ``r38_antennas.rst``.

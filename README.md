@@ -35,6 +35,18 @@ and met every target of the release but the size. SIGNOFF OPEN is not a
 sign-off. Releases 1.0 (fe107ae), 1.1 (d7bbf8a) and 1.2 (c10fdf7) stay
 buildable from their commits.
 
+Since release 2.0 every signal input of an SRAM, and every gate that an
+SRAM output drives, gets an antenna diode beside it before detailed routing
+and after each ECO edit, and our own checks hold the final GDS to the kit's
+cumulative antenna limits with the SRAMs' own metal counted
+(`check-antenna-gds`). r38 (stylus) and r39 (`stylus_b8`) built b409a60:
+both SIGNOFF OPEN with 27 passed and only the pending rows open; the
+derivative passed the GDS antenna check, and the stylus chip missed it on
+two gates inside bin 2's SRAM at a cumulative ratio of 219.3 against 200,
+whose net is not traced (`runs/r38_antennas.rst`). The sign-off's own
+antenna item passes on both and cannot hold a pending row, so the project's
+check stands beside it.
+
 The RTL is frozen as of 417a572, with the outline of the floorplan section of
 the specification, which gives 51.7% utilization at the floorplan before the
 spare cells and 52.2% with them. An RTL change now needs a reason from a
@@ -230,9 +242,9 @@ for it: the routed signal wire on TopMetal1 and TopMetal2 must be 0 um,
 which r11, r12, r15, r17, r19, r25, r36 and r37 met. The row was tried again
 with `signoff` 1.6d on r09's routed chip, on 2026-12-25 on r11's, on
 2026-12-26 in r15, r17 and r19, in r24 and r25, on 2026-12-27 by `signoff run
---only routing` on r25's final chip, in r36 and r37, and on 2026-12-29 by
+--only routing` on r25's final chip, in r36 and r37, on 2026-12-29 by
 `signoff run --only routing` on r37's final chip (6113739's tree, 212 s), and
-still counts the bond pads (`34 nets above Metal5: afe_clk on TopMetal2 at
+in r38 and r39, and still counts the bond pads (`34 nets above Metal5: afe_clk on TopMetal2 at
 105.000 1210.000 um, ...`).
 
 ## Building
