@@ -1,5 +1,5 @@
 r38 and r39: antenna diodes at the SRAMs
-=======================================
+========================================
 
 Commit b409a60 gives every signal input of an SRAM an ``sg13g2_antennanp``
 just outside the macro's halo, and every gate that an SRAM output drives one
