@@ -3,7 +3,7 @@
 # save_image needs a display
 export QT_QPA_PLATFORM := offscreen
 
-.PHONY: scan cts groute route eco finish scan-sim clock-report clock-picture
+.PHONY: scan cts groute route eco joins finish scan-sim clock-report clock-picture
 
 # Every stage before the ECO repairs in the functional mode, and the test
 # modes follow with a repair each
@@ -21,6 +21,7 @@ $(eval $(call inputs,cts,$(SETTINGS) $(MODE_SDC) flow/cts.tcl flow/repair_mode.t
 $(eval $(call inputs,groute,$(SETTINGS) $(MODE_SDC) flow/route.tcl flow/clock_balance.tcl flow/repair_mode.tcl flow/sram_hold.tcl flow/data_slew.tcl))
 $(eval $(call inputs,route,$(SETTINGS) $(SDC) flow/route.tcl flow/macro_diodes.tcl))
 $(eval $(call inputs,eco,$(SETTINGS) $(MODE_SDC) flow/eco.tcl flow/clock_balance.tcl flow/clock_slew.tcl flow/sram_hold.tcl flow/macro_diodes.tcl))
+$(eval $(call inputs,joins,$(SETTINGS) constraints/func.sdc flow/antenna_joins.tcl flow/antenna_joins.py flow/sram_hold.tcl flow/macro_diodes.tcl))
 $(eval $(call inputs,finish,$(SETTINGS) flow/finish.tcl flow/finish_fill.drc))
 
 # Scan chains in placement order, after global placement
@@ -63,10 +64,16 @@ $(B)/eco.odb: $(B)/route.odb $(B)/eco.inputs
 	SLEW_SPEF=$(B)/eco.spef SLEW_LIST=$(B)/reports/clock_slew_final.txt \
 	  $(OPENROAD) flow/clock_slew.tcl 2>&1 | tee $(B)/logs/eco_clock_slew_final.log
 
+# SRAM inputs that the router joined to their diodes only on a high layer,
+# each given a buffer beside its pin (flow/antenna_joins.tcl)
+joins: $(B)/joins.odb
+$(B)/joins.odb: $(B)/eco.odb $(B)/joins.inputs
+	$(OPENROAD) flow/antenna_joins.tcl 2>&1 | tee $(B)/logs/joins.log
+
 # Fillers, metal fill, final netlist and GDS with seal ring and fill
 finish: $(B)/final.gds
-$(B)/final.gds: $(B)/eco.odb $(B)/finish.inputs
-	FINISH_DB=$(B)/eco.odb $(OPENROAD) flow/finish.tcl 2>&1 | tee $(B)/logs/finish.log
+$(B)/final.gds: $(B)/joins.odb $(B)/finish.inputs
+	FINISH_DB=$(B)/joins.odb $(OPENROAD) flow/finish.tcl 2>&1 | tee $(B)/logs/finish.log
 
 # Scan shift simulation on the final netlist, against the test pin map's
 # chain table as handed off

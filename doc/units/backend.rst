@@ -4,8 +4,8 @@ Back end
 The back end takes the globally placed chip to a routed layout with seal ring
 and fill. The scan chains are stitched first, because their order follows the
 placement, and the flow's detailed placement then legalizes the new cells.
-After that come the clock trees, global and detailed routing, and the
-finishing stage that writes the database, the netlist and the GDS. Every stage
+After that come the clock trees, global and detailed routing, the ECO, the
+diode joins at the SRAM inputs, and the finishing stage that writes the database, the netlist and the GDS. Every stage
 reads the checkpoint of the one before and writes its own, so a change is
 rerun from the stage that it touches.
 
@@ -30,8 +30,11 @@ rerun from the stage that it touches.
    * - ECO
      - ``route.odb``, ``route.spef``
      - ``eco.odb``, ``eco.spef``
-   * - finishing
+   * - diode joins
      - ``eco.odb``
+     - ``joins.odb``, ``reports/antenna_joins_N.txt``
+   * - finishing
+     - ``joins.odb``
      - ``final.odb``, ``final.def``, ``final.v``, ``final.gds``
 
 Scan chains
@@ -545,6 +548,41 @@ which only cover the nets that it changes and times on their global routes
 until they are routed again. Its corners' parasitics are those of the
 sign-off (see Parasitics below), and the limit repair sees the slow corner's
 slews and loads with them.
+
+Diode joins at the SRAM inputs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The router places the wires that join an SRAM input to its diode, and where
+it joins them only on a high layer, the metal below counts against the pin's
+gate in full. On r38's GDS (the stylus chip) bin 2's ``A_BIST_ADDR[1]``
+reached its diode only on Metal5: 400 um of Metal3 and 118 um of Metal2 ran
+from the pin to a register west of the macros first, and the strict antenna
+check read 219.3 against 200.
+
+The ``joins`` stage (``flow/antenna_joins.tcl``), between the ECO and
+finishing, therefore writes the routed database's DEF and runs
+``flow/antenna_joins.py`` on it. The script follows each SRAM input through
+the routed wires as the kit's rule does: for each layer from Metal1 up, the
+shapes that the pin reaches through that layer and the ones below, whether a
+driver or a diode is among them, and the ratio of their metal on that layer,
+with the macro's own metal from its abstract, over the gate area that they
+reach. A layer on which a driver or diode is reached adds nothing, nor does
+any layer above it. On r38's routed chip it gave the input above 218.2 (the
+GDS check 219.3: the estimate leaves out the macro's own Metal1 and the vias)
+and no other of the 2,100 inputs more than 98.2; on r39's (``stylus_b8``) the
+worst of 2,656 was 99.8.
+
+Each input over 150 gets an ``sg13g2_buf_2`` at its pin's spot outside the
+halo. Its net then holds only the short wire from that buffer, whose output
+joins it on Metal1, and its diode follows it to that net. Only the buffers
+move while the placer legalizes them. The changed nets and, as in the ECO,
+the SRAMs' and pads' nets are routed again, and since that can leave another
+input over the mark, check and repair repeat, three rounds at most. An
+input still listed after that is printed in the stage's log, and the strict
+antenna check on the GDS then fails. The stage reads a chip with no input
+over the mark and writes it unchanged. A DEF that the script cannot read
+(an unknown via or layer, an unplaced cell, a master without a LEF) stops
+the stage.
 
 Parasitics
 ~~~~~~~~~~

@@ -62,7 +62,11 @@ antenna check on the GDS) is a failure too.
      - ``tests/antenna/run.sh``
      - the antenna check does not fail on the two small layouts of
        ``tests/cases/antenna_layouts.py`` that break the limit, or does
-       not pass the one that keeps it (in ``make ci``)
+       not pass the one that keeps it; or the routing stages' check of the
+       SRAM inputs (``flow/antenna_joins.py``) does not list the input of
+       ``tests/cases/antenna_joins_late_join.def``, lists the one of
+       ``antenna_joins_early_join.def``, or gives a verdict on
+       ``antenna_joins_unreadable.def`` (in ``make ci``)
    * - ``check-power``
      - ``tests/gate/power.sh``
      - the sign-off's ``[power]`` workload, from the configuration or the
@@ -205,6 +209,15 @@ and a 1 um2 n-diffusion diode. The check fails the layout whose diode is not
 connected and the one whose diode joins the wire only through Metal2, which
 the kit's own deck passes, and passes the one whose diode joins on Metal1.
 ``make ci`` runs them.
+
+The ``joins`` stage of the back end estimates the same ratios for the SRAM
+inputs from the routed DEF before finishing, and buffers an input over 150
+(back-end section). The same ``check-antenna-cases`` runs its script on
+three small DEFs of one bin SRAM and one diode: it lists the input whose
+diode the wires join only on Metal5, after 200 um of Metal3 (245.8), passes
+the one whose diode joins on Metal2, and stops without a verdict on a DEF
+with a via that no LEF defines. The estimate does not replace the check on
+the GDS, which stays the measure.
 
 Power of the two workloads
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
