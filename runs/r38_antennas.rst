@@ -71,10 +71,11 @@ below Metal5. The Metal2 share equals the abstract's largest ratio on Metal2
 for ``A_BIST_ADDR[0]`` (49.2), whose pin is 5.6 um away, but the net was not
 traced through the macro, and the routed net of that pin (``u_core/net11379``)
 joins its diode through Metal3 in the DEF, which the check would count. So
-the net of these gates is not known, and it stays a miss with its figure:
-219.3 against 200. The fault on the GDS of a0e7f21's stylus chip
+the net of these gates was not known in this run, and it stayed a miss with
+its figure: 219.3 against 200. The fault on the GDS of a0e7f21's stylus chip
 (``A_BIST_ADDR[0]`` of the baseline SRAM at 228 on Metal4) is not among the
-markers.
+markers. A later trace of this GDS put the two gates on ``A_BIST_ADDR[1]`` of
+bin 2's SRAM, which reaches its diode only on Metal5 (``r40_joins.rst``).
 
 Sign-off
 --------

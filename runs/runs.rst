@@ -5,7 +5,7 @@ Each row is one run of the flow on the full chip. Stage is the last stage
 reached. Slack is setup at the slow corner with the func constraints: before
 any clock tree (ideal clocks) for r01, r02 and r20, and from the sign-off's
 extracted timing for r03, r05, r09, r11, r12, r13, r15, r16, r17, r19, r21,
-r22, r24, r25, r26, r27, r28, r29 and r31, where hold is the worst over every
+r22, r24, r25, r26, r27, r28, r29, r31 and r32 to r40, where hold is the worst over every
 mode and corner; r23's and r30's are the global route's estimate.
 Area is standard-cell area without the macros.
 
@@ -448,6 +448,40 @@ Area is standard-cell area without the macros.
      - 72,192 final
      - 1,097,832
      - 59.2%
+   * - r38
+     - b409a60, stylus chip, clock trees of a0e7f21 kept
+     - GDS, whole sign-off (OPEN, the three pending rows with size); the
+       strict antenna check on the GDS failed (219.3 against 200)
+     - +0.351
+     - 0
+     - +0.046
+     - 0
+     - 0
+     - not read
+     - not read
+     - not read
+   * - r39
+     - b409a60, derivative, clock trees of a0e7f21 kept
+     - GDS, whole sign-off (OPEN, the three pending rows with size)
+     - +0.379
+     - 0
+     - +0.066
+     - 0
+     - 0
+     - not read
+     - not read
+     - not read
+   * - r40
+     - 71dd3a2, stylus chip, r38's stages up to the ECO kept
+     - GDS, whole sign-off (OPEN, the three pending rows with size)
+     - +0.376
+     - 0
+     - +0.046
+     - 0
+     - 0
+     - 74,740 placed
+     - 1,111,766
+     - 59.7%
 
 Records: ``r01_eight_bins.rst``, ``r02_six_bins.rst``,
 ``r03_first_routed.rst``, ``r04_folded_booth.rst``, ``r05_make_signoff.rst``, ``r06_eco_margins.rst``
@@ -473,4 +507,5 @@ uncertainty, are ``r32_release.rst``.
 The release runs of 63727f9 on both chips, r36 and r37, which carry the
 tracking rule and ``STATUS.running`` repairs and the planned size of 32,000
 cells, are ``r36_release.rst``. r38 and r39, with antenna diodes at the
-SRAMs and the antenna check on the GDS, are ``r38_antennas.rst``.
+SRAMs and the antenna check on the GDS, are ``r38_antennas.rst``, and r40,
+with the diode joins at the SRAM inputs, ``r40_joins.rst``.

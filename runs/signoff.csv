@@ -1,20 +1,20 @@
 name,figure,value
 stylus,bench_cycles_per_solution,32767.7
 stylus,bench_report_latency_cycles,1154
-stylus,cell_area_um2,1.09783e+06
+stylus,cell_area_um2,1.11177e+06
 stylus,core_area_um2,3.04819e+06
 stylus,die_area_um2,6.0984e+06
 stylus,excepted_endpoints,16845
 stylus,exceptions,50
-stylus,hold_slack_ns,0.061869
+stylus,hold_slack_ns,0.045886
 stylus,max_delays_ns,7.5
 stylus,multicycles,13
 stylus,period_ns,7.5
-stylus,power_mw,80.2262
-stylus,setup_slack_ns,0.604502
+stylus,power_mw,80.2526
+stylus,setup_slack_ns,0.376424
 stylus,synth_cells,58867
 stylus,timed_endpoints,116700
-stylus,wire_length_um,3.5095e+06
+stylus,wire_length_um,3.53291e+06
 stylus_b8,bench_cycles_per_solution,32767.7
 stylus_b8,bench_report_latency_cycles,1154
 stylus_b8,cell_area_um2,1.27646e+06

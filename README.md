@@ -39,13 +39,22 @@ Since release 2.0 every signal input of an SRAM, and every gate that an
 SRAM output drives, gets an antenna diode beside it before detailed routing
 and after each ECO edit, and our own checks hold the final GDS to the kit's
 cumulative antenna limits with the SRAMs' own metal counted
-(`check-antenna-gds`). r38 (stylus) and r39 (`stylus_b8`) built b409a60:
-both SIGNOFF OPEN with 27 passed and only the pending rows open; the
-derivative passed the GDS antenna check, and the stylus chip missed it on
-two gates inside bin 2's SRAM at a cumulative ratio of 219.3 against 200,
-whose net is not traced (`runs/r38_antennas.rst`). The sign-off's own
-antenna item passes on both and cannot hold a pending row, so the project's
-check stands beside it.
+(`check-antenna-gds`). Since 71dd3a2 a `joins` stage after the ECO follows
+every SRAM input through the routed wires as that rule counts them and
+gives an input over 150 a buffer beside its pin, since the router can join
+an input to its diode only on a high layer. r38 (stylus) and r39
+(`stylus_b8`) built b409a60: both SIGNOFF OPEN with 27 passed and only the
+pending rows open; the derivative passed the GDS antenna check, and the
+stylus chip missed it at 219.3 against 200 on bin 2's `A_BIST_ADDR[1]`,
+whose route reached its diode only on Metal5 (`runs/r38_antennas.rst`).
+r40 (stylus, 71dd3a2, r38's stages up to the ECO kept) buffered that input
+and passed the GDS antenna check with no marker; its `make signoff` ended
+with exit 0, SIGNOFF OPEN with 27 passed and only the pending rows open,
+setup +0.376 ns and hold +0.046 ns (`runs/r40_joins.rst`). The derivative's
+routed chip of r39 has no input over 150 for the new stage, which then
+writes it unchanged; it was not run through the sign-off again. The
+sign-off's own antenna item passes on every run and cannot hold a pending
+row, so the project's check stands beside it.
 
 The RTL is frozen as of 417a572, with the outline of the floorplan section of
 the specification, which gives 51.7% utilization at the floorplan before the
@@ -239,12 +248,12 @@ row in `signoff/pending`. Its routing check counts the 34 signal ports as
 wiring above Metal5, because each port is its bond pad on TopMetal2, as on
 any chip with a pad ring. Two goals in `signoff/stylus.common.toml` stand in
 for it: the routed signal wire on TopMetal1 and TopMetal2 must be 0 um,
-which r11, r12, r15, r17, r19, r25, r36 and r37 met. The row was tried again
+which r11, r12, r15, r17, r19, r25, r36, r37 and r40 met. The row was tried again
 with `signoff` 1.6d on r09's routed chip, on 2026-12-25 on r11's, on
 2026-12-26 in r15, r17 and r19, in r24 and r25, on 2026-12-27 by `signoff run
 --only routing` on r25's final chip, in r36 and r37, on 2026-12-29 by
 `signoff run --only routing` on r37's final chip (6113739's tree, 212 s), and
-in r38 and r39, and still counts the bond pads (`34 nets above Metal5: afe_clk on TopMetal2 at
+in r38 and r39, and on 2026-12-30 in r40, and still counts the bond pads (`34 nets above Metal5: afe_clk on TopMetal2 at
 105.000 1210.000 um, ...`).
 
 ## Building
